@@ -511,14 +511,15 @@ port edge faces the spine and lane k faces lane k+3 across it. Channels
 between lanes in a row are 12 um. A west strip 64 um wide holds the PLL,
 40 x 48 um, at the die's south-west corner with its 8 um cell keep-out. A
 first outline is 64 + 3 x 114 + 2 x 12 + 10 = about 440 um wide and
-2 x 160 + 44 + 8 = about 372 um tall.
+2 x 160 + 44 + 8 = about 372 um tall. With the lane at 145.6 x 203.8 um and
+the spine at 66 um, the die is 534.8 x 482.5 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Contents
-   * - Spine, about 44 um tall
+   * - Spine, 66 um tall
      - ``merge_list``, ``history_table``, ``cost_select`` at the centre;
        ``source_broadcast``, ``miss_arbiter`` and the lane port registers
        along it; ``result_output`` at the east end with the ``md_*`` pins on
@@ -552,9 +553,11 @@ candidates of two lanes (260), their costs (134) and misses (46), one fill
 broadcast (151) and one source broadcast (21) for the facing pair, and the
 ring. The lanes block M1 to M6, so east-west wiring stays in the spine on
 M2, M4 and M6. M4 (48 nm pitch) and M6 (64 nm) give 36 tracks per um, and at
-half of them for these wires 650 signals need about 36 um, which leaves room
-for the cells along the spine in 44 um. North-south wiring may cross the
-lanes on M7. The engine routes on M2 to M7.
+half of them for these wires 650 signals need about 36 um. The top's own
+logic at the spine's centre needs tracks of its own as well: the first
+global route of a 44 um spine overflowed on M2 and M4 there (run T8,
+runs/top_global_route.rst), so the spine is 66 um tall. North-south wiring
+may cross the lanes on M7. The engine routes on M2 to M7.
 
 The grid has M7 straps over the whole die joined to the lanes' M6 pins, and
 an M8 and M9 mesh. The bumps are VDD and VSS pads 16 um wide on a 50 um pitch

@@ -28,6 +28,17 @@ if {[dict size $lane_clocks] == 0} {
   error "cts: no merge_lane instance"
 }
 
+# Take the forwarded clock's port buffer off its net too. The builder
+# counts the port as a sink and its latency balancer then delays the whole
+# branch that feeds it, the lanes' tree included, by over a nanosecond.
+set port_buffer [[[$block findBTerm clk_core_out] getNet] getFirstOutput]
+if {$port_buffer eq "NULL"} {
+  error "cts: clk_core_out has no driver"
+}
+set port_input [[$port_buffer getInst] findITerm A]
+set port_net [$port_input getNet]
+$port_input disconnect
+
 # Note one register of each clock, from which the tree's root is found
 # again once it is built
 set sample_registers {}
@@ -36,14 +47,20 @@ foreach clock {clk_core clk_ring} {
   dict set sample_registers $clock [sta::sta_to_db_pin $pin]
 }
 
-# Build the registers' tree. The core clock starts on the PLL's pin, which
-# the builder does not take as a root. With insertion delays on, its
-# latency balancer then finds no clock path from the root net to the sinks
-# (CTS-0179) and stops with signal 11, so the tree is built without them.
+# Build the registers' tree. The core clock starts on the PLL's clk_out,
+# whose LEF use is CLOCK, and the builder takes no clock-use output as a
+# net's driver (CTS-0122): it then starts below the clock mux, and its
+# latency balancer finds no path from that root (CTS-0179) and stops with
+# signal 11. The pin is marked as a signal while the tree is built. The
+# tree's nets get no non-default rule, since the spine is short of tracks.
+set pll_clock [[[ord::get_db] findMaster core_pll] findMTerm clk_out]
+$pll_clock setSigType SIGNAL
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay -balance_levels
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+$pll_clock setSigType CLOCK
+$port_input connect $port_net
 puts "cts: registers' tree built"
 
 # Build each lane clock's tree by hand: a buffer at the middle of the

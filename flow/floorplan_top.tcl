@@ -64,9 +64,11 @@ set y_step 2.16
 set row_h 0.27
 
 # Derive the outline. The west strip holds the PLL and its keep-out, the
-# channels are at most 12 um, and the spine is at least 44 um tall for the
-# east-west wiring to the lanes. The spine grows only if the top's cells
-# would fill the free area beyond half.
+# channels are at most 12 um, and the spine is at least 66 um tall for the
+# east-west wiring. At 44 um, which the lanes' port wires alone need, the
+# top's first global route overflowed on M2 and M4 at the spine's centre.
+# The spine grows further only if the top's cells would fill the free area
+# beyond half.
 set margin [snap 4.0 $y_step]
 set strip_w [snap 64.0 $x_step]
 set channel [snap 12.0 $x_step down]
@@ -76,7 +78,7 @@ set lane_pitch [expr {$lane_w + $channel}]
 set die_w [expr {$strip_w + 3 * $lane_w + 2 * $channel + $east_w}]
 set row_w [expr {$die_w - 2 * $margin}]
 set target_use 0.5
-set spine_h [snap 44.0 $row_h]
+set spine_h [snap 66.0 $row_h]
 set fixed_free [expr {($strip_w - $margin) * 2 * $lane_h - ($pll_w + $pll_halo) * ($pll_h + $pll_halo)
                       + 2 * 2 * $channel * $lane_h + 2 * ($east_w - $margin) * $lane_h}]
 set spine_need [expr {($top_area / $target_use - $fixed_free) / $row_w}]

@@ -9,6 +9,15 @@ apply_dont_use
 set_layers
 set block [ord::get_db_block]
 
+# Take the non-default rules off the clock nets. Where overflow remains,
+# the router drops them one net at a time and starts its overflow passes
+# again, which kept the top's first global route going for over four hours.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route. The platform leaves a quarter of every layer for the detailed
 # router.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
@@ -18,9 +27,32 @@ puts "route: global route done"
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# Repair slews and loads on the routed wires
-repair_design -verbose
+# Size up the buffers of clock leaves whose sinks see over 70 ps at the
+# slow corner. The limit of 60 ps applies at the typical corner, where the
+# routed lane read 64 ps on a pin that was at 82 ps slow (run L10).
 global_route -start_incremental
+set bigger_buffer {2 3 3 4 4 5 5 6f 6f 8 8 10 10 12 12 16f}
+set sized_leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+  set pin [get_pins [get_full_name $pin]]
+  if {[get_property $pin slew_max] <= 70.0} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set driver_cell [get_cells -quiet -of_objects $driver]
+  if {$driver_cell eq "" || [get_full_name $driver_cell] in $sized_leaves
+      || ![regexp {^BUFx(\d+f?)_(ASAP7_75t_.+)$} [get_property $driver_cell ref_name] -> drive flavor]
+      || ![dict exists $bigger_buffer $drive]} {
+    continue
+  }
+  replace_cell $driver_cell BUFx[dict get $bigger_buffer $drive]_$flavor
+  lappend sized_leaves [get_full_name $driver_cell]
+}
+puts "route: [llength $sized_leaves] clock leaf buffers sized up"
+
+# Repair slews and loads on the routed wires. The margins cover the
+# extracted wires, which read up to 6% slower than these (run L10).
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_grt_congestion_design.rpt
 estimate_parasitics -global_routing

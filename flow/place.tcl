@@ -18,7 +18,11 @@ if {$stage eq "4_gpl"} {
   foreach inst [$block getInsts] {
     dict set netlist_cells [$inst getName] 1
   }
-  global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  set routability {}
+  if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
+    set routability -routability_driven
+  }
+  global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
   puts "place: global placement done"
 
   # Gather the scan flops of each clock. A synchroniser's second stage

@@ -28,7 +28,7 @@ TOP_ENV := \
   MACRO_LIBS_FF='views/core_pll_ff.lib $(TOP_LANE_LIB_FF)' \
   SDC_FILE=$(TOP_FUNC_SDC) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 \
-  PLACE_DENSITY=0.60 \
+  PLACE_DENSITY=0.60 PLACE_ROUTABILITY=1 \
   SCAN_ENABLE=test_scan_enable \
   SCAN_CHAINS='clk_core scan_in[0] scan_out[0] ; clk_core scan_in[1] scan_out[1] ; clk_core scan_in[2] scan_out[2] ; clk_core scan_in[3] scan_out[3] ; clk_ring scan_ring_in scan_ring_out' \
   SCAN_MAX_LENGTH=3000 \

@@ -80,3 +80,40 @@ passed all 20 runs from every start state (three seeds and all ones). A
 port forced active after the checks were armed still failed the bench,
 during the power-up reset and during the mid-CU core reset. The record
 is written once the lane's other misses are closed.
+
+Run L10
+-------
+
+Run L10 rebuilt the lane from placement with both changes: +0.4 ps slow
+setup and +6.0 ps fast hold after routing, 69,627 cells at 52.5%. The
+electrical, clocks and slack checks were run again on it:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 150 s
+   fail slew/func/SS: 9 pins over; worst output11139/A 0.3398 ns (at most 0.32), output11130/A 0.3345 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 150 s
+   OPEN  clocks       14 of 16 items passed, 405 s
+   fail slew/func/TT: 63.762 ps (at most 60), u_cache.data_bank[1]$_DFF_P_/CLK; 1 of 10396 pins over
+
+The tie cells are gone from the list. Nine pins remain, 20 ps over at
+most: two output port buffers, three placement buffers and their flops,
+whose drivers reach them over long wires. One clock pin under a leaf buffer
+beside the SRAMs is 3.8 ps over at the typical corner. The same pin reads
+82.4 ps at the slow corner, so a slow-corner bar of 70 ps stands for about
+54 ps at the typical one.
+
+The scan shift simulation passed on L10's routed netlist: five chains,
+2,580 flops on each core chain, 64 bits through each as sent.
+
+A scripted ECO on the routed database was tried first: extraction, four
+leaf buffers sized up, ``repair_design`` with margins (10 buffers on 7
+nets), ``repair_timing -hold`` (33 buffers), legalization, then
+``detailed_route`` with the other nets' wires kept. The router took up
+every net again and reported over a million violations at 70% of its first
+pass (against 8,392 at the end of the first pass of L10's own route), and
+was stopped. The guides of the new nets had not been written either. The
+fixes went into the global route step instead, where they cost no second
+detailed route: leaf buffers whose sinks exceed 70 ps at the slow corner
+are sized up, and ``repair_design`` runs with 10% slew and load margins.
+Run L11 repeats the lane from L10's clock tree with them.

@@ -54,3 +54,33 @@ core). Two fixes are open: registers in front of the history and other
 late clock gate enables in the RTL, and a root that the tree builder takes
 (a clock buffer cell after the mux, with the clock created on its output),
 so that its balancer can run.
+
+Root fix (run T9)
+-----------------
+
+The builder's CTS-0122 message comes from the PLL's LEF, where
+``clk_out`` has ``USE CLOCK``: the builder takes no clock-use output as a
+net's driver, so it started below the clock mux. The clock tree step now
+marks that pin as a signal while the tree is built, and back afterwards.
+With that, the latency balancer ran, but it delayed the branch of the
+original mux by 117 buffers (about 1.2 ns), because the forwarded clock's
+port buffer hung on it, and the lanes' tree then started 1,603 ps down
+the tree against 742 ps for the registers:
+
+.. code-block:: text
+
+   [INFO CTS-0033] Balancing latency for clock clk_core
+   [INFO CTS-0036]  inserted 117 delay buffers
+   cts: clk_core registers at 742.3 ps, lane pins at 1603.3 ps (spread 52.0), lane registers at 1916.7 ps, offset 1174.4 ps
+
+The step was stopped there. The port buffer is now taken off its net while
+the tree is built, like the lanes' pins. The balancer then inserted 78
+delay buffers inside the registers' tree, and the lanes' registers came
+out 16 ps after the top's, so the balance step adds nothing:
+
+.. code-block:: text
+
+   cts: clk_core registers at 696.3 ps, lane pins at 399.0 ps (spread 52.0), lane registers at 712.4 ps, offset 16.1 ps
+   cts: clk_ring registers at 416.6 ps, lane pins at 323.5 ps (spread 52.0), lane registers at 380.8 ps, offset -35.7 ps
+
+The tree is built with ``-apply_ndr none`` (runs/top_global_route.rst).
