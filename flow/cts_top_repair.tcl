@@ -128,12 +128,17 @@ if {$::env(SETUP_REPAIR)} {
 }
 puts "cts: setup repaired"
 
-# Repair hold at both corners, with the margin of the lane's
+# Repair hold at both corners, with the margin of the lane's. HOLD_REPAIR
+# = 0 leaves it out, for a first pass whose tree spreads the registers
+# over 266 ps and whose repair placed 3,127 buffers in 45 minutes with the
+# worst miss unchanged (run T9).
 set hold_margin 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  puts "cts: hold repaired with $hold_margin ps of margin"
+}
 apply_dont_use
-puts "cts: hold repaired with $hold_margin ps of margin"
 
 # Legalize and check
 detailed_placement

@@ -27,9 +27,44 @@ puts "route: global route done"
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
+# Repair slews and loads on the routed wires. The margins cover the
+# extracted wires, which read up to 6% slower than these (run L10).
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+puts "route: repair_design done"
+
+# Repair setup, then hold at both corners. The hold margin is wider than
+# after the tree, because detailed routing took 8.5 ps of it on the lane
+# (run L8) and flat timing reads hold inside a block a few ps worse.
+# SETUP_REPAIR = 0 and HOLD_REPAIR = 0 leave each repair out, as after
+# the tree
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+if {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  if {[sta::worst_slack -max] < 0} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    apply_dont_use
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  }
+}
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 15 -verbose
+}
+apply_dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_grt_congestion_timing.rpt
+puts "route: repair_timing done"
+
 # Size up the buffers of clock leaves whose sinks see over 70 ps at the
 # slow corner. The limit of 60 ps applies at the typical corner, where the
-# routed lane read 64 ps on a pin that was at 82 ps slow (run L10).
+# routed lane read 64 ps on a pin that was at 82 ps slow (run L10). This
+# comes last, because repair_design stops with EST-0104 after a cell has
+# been replaced in the session.
 global_route -start_incremental
 set bigger_buffer {2 3 3 4 4 5 5 6f 6f 8 8 10 10 12 12 16f}
 set sized_leaves {}
@@ -48,36 +83,10 @@ foreach pin [sta::all_registers -clock_pins] {
   replace_cell $driver_cell BUFx[dict get $bigger_buffer $drive]_$flavor
   lappend sized_leaves [get_full_name $driver_cell]
 }
-puts "route: [llength $sized_leaves] clock leaf buffers sized up"
-
-# Repair slews and loads on the routed wires. The margins cover the
-# extracted wires, which read up to 6% slower than these (run L10).
-repair_design -slew_margin 10 -cap_margin 10 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_1_grt_congestion_design.rpt
+global_route -end_incremental
 estimate_parasitics -global_routing
-puts "route: repair_design done"
-
-# Repair setup, then hold at both corners. The hold margin is wider than
-# after the tree, because detailed routing took 8.5 ps of it on the lane
-# (run L8) and flat timing reads hold inside a block a few ps worse.
-# SETUP_REPAIR = 0 leaves setup repair out, as after the tree
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-if {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  if {[sta::worst_slack -max] < 0} {
-    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    apply_dont_use
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  }
-}
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 15 -verbose
-apply_dont_use
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_1_grt_congestion_timing.rpt
-puts "route: repair_timing done"
+puts "route: [llength $sized_leaves] clock leaf buffers sized up"
 
 # Check and report
 check_placement -verbose

@@ -32,7 +32,7 @@ TOP_ENV := \
   SCAN_ENABLE=test_scan_enable \
   SCAN_CHAINS='clk_core scan_in[0] scan_out[0] ; clk_core scan_in[1] scan_out[1] ; clk_core scan_in[2] scan_out[2] ; clk_core scan_in[3] scan_out[3] ; clk_ring scan_ring_in scan_ring_out' \
   SCAN_MAX_LENGTH=3000 \
-  SETUP_REPAIR=0
+  SETUP_REPAIR=0 HOLD_REPAIR=0
 TOP_COMMON := flow/common.tcl
 $(TOP_DIR)/%: BUILD := $(TOP_DIR)
 runs/merge_engine/%: BUILD := $(TOP_DIR)

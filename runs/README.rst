@@ -240,6 +240,36 @@ is at the fast corner. DRC is the detailed router's marker count.
      - not routed
      - 93,663
      - :doc:`top_clock_tree`
+   * - L10
+     - merge_lane
+     - detailed route, tie splitting and 16-flop clusters
+     - +0.4
+     - 0
+     - +6.0 (fast)
+     - 0
+     - 0 markers
+     - 69,627
+     - :doc:`lane_signoff`
+   * - T8
+     - merge_engine
+     - global route of T7, stopped in the router's NDR loop
+     - 
+     - 
+     - 
+     - 9,269 after 3 passes (probe)
+     - not routed
+     - 93,663
+     - :doc:`top_global_route`
+   * - T9
+     - merge_engine
+     - clock tree from the PLL pin with the balancer, 66 um spine, no hold repair
+     - -168.4
+     - -19,489
+     - -107.7 (fast)
+     - see record
+     - see record
+     - 82,881
+     - :doc:`top_clock_tree`
    * - S3
      - merge_engine
      - synthesis trial, not taken

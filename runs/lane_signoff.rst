@@ -116,4 +116,11 @@ was stopped. The guides of the new nets had not been written either. The
 fixes went into the global route step instead, where they cost no second
 detailed route: leaf buffers whose sinks exceed 70 ps at the slow corner
 are sized up, and ``repair_design`` runs with 10% slew and load margins.
-Run L11 repeats the lane from L10's clock tree with them.
+Run L11 repeated the lane's global route from L10's clock tree with them.
+Its first three starts stopped with ``EST-0104`` (inconsistent parasitics
+state): a cell replaced inside an incremental route, or outside it with an
+estimate following, leaves ``repair_design`` unable to read the wires. The
+sizing now comes last in the step, after hold repair, in an incremental
+route of its own. L11 was then stopped to leave the machine to the top's
+routing, so the lane keeps L10's database and views, and both fixes are
+still unproven on the lane.

@@ -84,3 +84,39 @@ out 16 ps after the top's, so the balance step adds nothing:
    cts: clk_ring registers at 416.6 ps, lane pins at 323.5 ps (spread 52.0), lane registers at 380.8 ps, offset -35.7 ps
 
 The tree is built with ``-apply_ndr none`` (runs/top_global_route.rst).
+
+The balanced tree still spreads the top's registers from 566 to 832 ps at
+the slow corner. Hold repair after it placed 3,127 buffers in 45 minutes
+and left its worst miss unchanged at -101.5 ps, on a scan input whose
+launching flop sits behind the merge list's own clock gate, 146 ps ahead
+of the capturing flop at the fast corner. Part of the late side is a
+buffer that placement's ``repair_design`` put on the clock net before the
+tree was built (``wire30637``, BUFx16f in SLVT, 54 ps into its leaf).
+Repair was stopped, and the first pass of the top leaves hold repair out
+(``HOLD_REPAIR=0``) to reach routing and GDS:
+
+.. code-block:: text
+
+   merge_engine 4_cts, propagated clocks (ps), run T9
+   slow  setup WNS   -168.4 TNS   -19489.3, failing endpoints 478
+   slow  hold  WNS   -130.8 TNS   -28151.8, failing endpoints 978
+   fast  setup WNS     79.0 TNS        0.0, failing endpoints 0
+   fast  hold  WNS   -107.7 TNS   -36491.0, failing endpoints 1785
+
+Against T7 the worst setup miss fell from -247.4 to -168.4 ps and the
+failing endpoints from 1,313 to 478, with 10,800 fewer cells (82,881). The
+worst setup paths still end at the history tables' entry clock gates:
+
+.. code-block:: text
+
+   u_candidate_loop.u_lane_assign.chosen_q[4][2]/CLK           731.2 ps (behind the lane assignment's gate)
+   u_candidate_loop.u_history_16.g_entry[3].u_entry_gate/ENA  1605.5 ps (874 ps of data path)
+   u_candidate_loop.u_history_16.g_entry[3].u_entry_gate/CLK   543.7 ps (+952), setup 72.0 ps
+   slack                                                       -168.4 ps
+
+The clock gate heads its own branch, so it is clocked about 150 ps ahead of
+the leaf flops, and needs 72 ps of setup. The winner select and the 70-bit
+compare in front of it miss by about 25 ps even at zero skew, so this path
+needs an RTL change; it is not one that the tree can fix. Still open for
+the tree: the clock net buffers from placement repair, and the spread of
+the gated branches.
