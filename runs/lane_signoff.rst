@@ -103,6 +103,19 @@ beside the SRAMs is 3.8 ps over at the typical corner. The same pin reads
 82.4 ps at the slow corner, so a slow-corner bar of 70 ps stands for about
 54 ps at the typical one.
 
+A whole run on L10 (``signoff run signoff/merge_lane.toml -j 4``, 41
+minutes) then passed 25 checks, gatesim (20 of 20), drc, lvs, equiv, rtl,
+power, ir, coverage and mutants among them, and left three open:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 410 s
+   OPEN  clocks       14 of 16 items passed, 1435 s
+   PASS  gatesim      20 of 20 items passed, 2010 s
+   PASS  drc          3 of 3 items passed, 2226 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN merge_lane (not signed off): 25 passed; open: clocks, electrical, record
+
 The scan shift simulation passed on L10's routed netlist: five chains,
 2,580 flops on each core chain, 64 bits through each as sent.
 
