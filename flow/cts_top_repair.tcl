@@ -62,7 +62,7 @@ proc delay_ahead {iterm name count} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$stage]
+    set net [odb::dbNet_create $block ${name}_${stage}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }

@@ -270,6 +270,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      - see record
      - 82,881
      - :doc:`top_clock_tree`
+   * - T9 route
+     - merge_engine
+     - detailed route, final and GDS, no setup or hold repair
+     - -308.4
+     - -72,012
+     - -139.0 (fast)
+     - 0
+     - 0 markers
+     - 82,971
+     - :doc:`top_route`
    * - S3
      - merge_engine
      - synthesis trial, not taken

@@ -1,0 +1,58 @@
+Top routing and GDS
+===================
+
+Run T9 took the top from its global route (runs/top_global_route.rst)
+through detailed routing, fill, extraction and GDS with the routed lane of
+run L10 inside. It is the first routed database of the top and is built by
+``make top-gds``. Setup and hold repair were left out of the whole pass
+(``SETUP_REPAIR=0``, ``HOLD_REPAIR=0``), so its timing is that of the clock
+tree and the wires alone.
+
+Detailed routing on eight threads took 35 minutes and ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 26995.
+   [INFO DRT-0199]   Number of violations = 5077.
+   [INFO DRT-0199]   Number of violations = 4234.
+   [INFO DRT-0199]   Number of violations = 109.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   report: 5_2_route router markers 0
+
+The final step's timing on its own extraction:
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS -308.4 ps TNS -72012.5 ps, 982 failing
+   report: 6_final slow hold WNS -157.4 ps TNS -37741.9 ps, 1001 failing
+   report: 6_final fast setup WNS 53.5 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast hold WNS -139.0 ps TNS -49534.3 ps, 1919 failing
+   report: 6_final utilization 76.2%, 82971 cells, 9991.2 um2, SLVT 0.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst paths (slow setup, fast hold)
+     - Slack (ps)
+   * - ``u_miss_arbiter.head_select[25]`` to ``gen_pair_spine[2].tile_word[13]``
+     - -308.4
+   * - ``u_lane_assign.chosen_q[3][1]`` to a ``u_history_16`` entry gate
+     - -294.8
+   * - ``u_cost_select.winner_valid`` to a ``u_history_32`` entry gate
+     - -289.6
+   * - ``u_merge_list.first_select[0]`` to ``cfg_lambda_merge[13]/SI`` (hold)
+     - -139.0
+
+The sign-off command's netlist checks first stopped on the final netlist:
+Yosys refused ``clk_ring_lane_delay_0_0``, which was the name of both a
+buffer and its output net. The lane balance step named each delay buffer's
+net after the buffer. It now appends ``_net``, and the one net of T9 was
+renamed on the routed database by a one-off script ahead of a second run of
+the final step, so T9's database is not exactly what make builds from the
+committed scripts; the next run of the top is.
+
+The picture is runs/merge_engine/route.png. Still to do on the top: the
+history tables' clock gate enables (RTL), the clock net buffers from
+placement repair and the skew of the gated branches, then setup and hold
+repair with the flow's margins.
