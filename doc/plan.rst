@@ -365,8 +365,9 @@ next CU's candidate at its input port. The target is at most 10 cycles.
    * - Least-cost compare over six lanes, in pairs and then over the three
        pair winners into a one-hot winner register
      - 2
-   * - History update and neighbour write, from the lane motion selected by
-       the one-hot winner
+   * - History compare and neighbour write, from the lane motion selected by
+       the one-hot winner (the history entries are written in the next
+       cycle, under the list build)
      - 1
    * - List build (pruning, pairwise average, compaction)
      - 3
@@ -378,10 +379,24 @@ next CU's candidate at its input port. The target is at most 10 cycles.
      - 9
 
 The winner's motion and costs are selected from the lanes after the one-hot
-winner register, so the lane motion must hold through the winner cycle. It
-does, because the next CU starts in that cycle at the earliest and takes its
-list three cycles later. The list's gather reads both history tables
-directly, with the CU's plane folded into its registered selects.
+winner register. In the winner cycle each history table compares the winner
+with its five entries and registers the shift that follows from it, and the
+entries are written in the next cycle. A clear at a CU start is registered
+and written one cycle late in the same way. The entry clock gates therefore
+take only registered enables, and the 70-bit compares end at flop inputs.
+The lane motion must hold through the cycle after the winner cycle, when
+entry 0 takes it. It does, because the next CU starts in the winner cycle at
+the earliest and takes its list three cycles later.
+
+The list still sees each table as if it were written in the winner cycle. A
+start in the winner cycle reads the table before the write and follows the
+winner's update through the shift, as before. The list's gather reads both
+history tables directly, with the CU's plane folded into its registered
+selects, from the second cycle after the start, when the write is done. A
+start in the cycle after the winner takes the table's use bits, which count
+the write still to come. No neighbour fetch starts in the winner cycle or in
+the cycle before it, so no fetched A1 or B1 is compared with a table that is
+still to be written.
 
 Clocks and test
 ---------------

@@ -56,3 +56,32 @@ The picture is runs/merge_engine/route.png. Still to do on the top: the
 history tables' clock gate enables (RTL), the clock net buffers from
 placement repair and the skew of the gated branches, then setup and hold
 repair with the flow's margins.
+
+Flat timing of T9 with six copies of L10 (``scripts/flat_timing.py``,
+457,660 cells, 15 minutes on two sessions) reads the same misses as the
+top alone, so none comes from the lanes' own paths:
+
+.. code-block:: text
+
+   flat timing: mode   corner    cells  setup WNS   setup TNS  fails  hold WNS   hold TNS  fails
+   flat timing: func   slow     457660     -308.4    -79291.1   1185    -157.4   -31507.0   1047
+   flat timing: func   fast     457660       35.7         0.0      0    -139.0   -45049.9   1969
+   flat timing: shift  slow     457660      169.4         0.0      0    -126.9    -2612.3     42
+   flat timing: shift  fast     457660      494.8         0.0      0    -105.3    -3331.1     88
+
+History table write
+-------------------
+
+After T9 the history tables were changed so that each writes its entries in
+the cycle after the winner, from the shift, update and clear registered in
+the winner cycle. The entry clock gates then take only registered enables.
+On the synthesized netlist with ideal clocks and no wires, the worst logic
+ahead of a history gate enable fell from 706.0 to 328.2 ps, and the 70-bit
+compares end at the new shift registers with 235 ps to spare. The engine's
+cells at sign-off's count fell from 50,808 to 50,440, with 11 more flops.
+The bench passed 15 of 15 with the same CTU cycles (67,171), coverage
+stayed at 99.75% of lines and 99.30% of branches, mutants rose to 27 of 30
+(the history table's use-bit mutant is now caught), and the history loop
+stays at 9 cycles. The change has not yet been placed or routed, and the
+bench never starts a CU in the cycle right after a winner, which is the
+one case with new logic (signoff/pending).

@@ -72,6 +72,8 @@ module candidate_loop (
   logic [69:0]   read_b2;
   logic [4:0]    shift_16;
   logic [4:0]    shift_32;
+  logic [4:0]    used_16;
+  logic [4:0]    used_32;
   logic [69:0]   neighbour_a1;
   logic [69:0]   neighbour_b1;
   logic [69:0]   neighbour_b0;
@@ -155,7 +157,8 @@ module candidate_loop (
   );
 
   // The winner updates the plane of the CU that produced it. No neighbour
-  // fetch starts in the cycle before a winner, so that none ends with one.
+  // fetch starts in the cycle before a winner or in its cycle, so that none
+  // ends while the history tables take the winner.
   neighbour_store u_neighbour_store (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -169,7 +172,7 @@ module candidate_loop (
     .winner_cx          (cu_cx),
     .winner_cy          (cu_cy),
     .winner_motion      (winner_motion),
-    .fetch              (neighbours_fetch && sources_free && !costs_complete),
+    .fetch              (neighbours_fetch && sources_free && !costs_complete && !winner_valid),
     .fetched            (neighbours_fetched),
     .start              (start),
     .start_plane        (start_plane),
@@ -204,7 +207,8 @@ module candidate_loop (
     .update      (winner_valid && cu_plane),
     .winner      (winner_motion),
     .entries     (history_32),
-    .shift       (shift_32)
+    .shift       (shift_32),
+    .used_after  (used_32)
   );
 
   history_table u_history_16 (
@@ -215,7 +219,8 @@ module candidate_loop (
     .update      (winner_valid && !cu_plane),
     .winner      (winner_motion),
     .entries     (history_16),
-    .shift       (shift_16)
+    .shift       (shift_16),
+    .used_after  (used_16)
   );
 
   merge_list u_merge_list (
@@ -254,6 +259,8 @@ module candidate_loop (
     .history_32          (history_32),
     .shift_16            (shift_16),
     .shift_32            (shift_32),
+    .used_16             (used_16),
+    .used_32             (used_32),
     .packed_valid        (packed_valid),
     .packed_entries      (packed_entries),
     .list_valid          (list_valid),

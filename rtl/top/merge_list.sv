@@ -35,6 +35,8 @@ module merge_list (
   input  logic [349:0] history_32,
   input  logic [4:0]   shift_16,
   input  logic [4:0]   shift_32,
+  input  logic [4:0]   used_16,
+  input  logic [4:0]   used_32,
   output logic         packed_valid,
   output logic [209:0] packed_entries,
   output logic         list_valid,
@@ -123,6 +125,9 @@ module merge_list (
 
   // History of the CU's plane: the start cycle sees the table before the
   // winner update of that cycle, the build cycles see the updated table.
+  // The table writes an update or a clear in the cycle after it, and its
+  // use bits count a write still to come, so a start in that cycle sees
+  // the updated table too.
   // The plane is held in a register of its own, because the walker holds a
   // CU for a cycle before it starts and start itself is late.
   always_ff @(posedge clk) begin
@@ -132,6 +137,7 @@ module merge_list (
   end
 
   assign history_view = view_plane ? history_32 : history_16;
+  assign history_used = view_plane ? used_32 : used_16;
   assign history_shift = start_plane ? shift_32 : shift_16;
   assign history_moves = winner_valid && winner_plane == start_plane;
 
@@ -140,7 +146,6 @@ module merge_list (
   always_comb begin
     for (int j = 0; j < 5; j++) begin
       history[j] = history_view[70*j +: 70];
-      history_used[j] = history[j][69:68] != 2'd0;
       fetched_same[j] = history[j] == fetch_data;
     end
   end
@@ -151,7 +156,8 @@ module merge_list (
   // Follow each update of the table by its shift instead of comparing
   // again. A neighbour that the winner replaces equals the new entry 0
   // alone, because the table never holds two identical entries. No fetch
-  // ends in the cycle of a winner.
+  // ends in the cycle of a winner or in the cycle after it, when the table
+  // is written.
   function automatic logic [4:0] follow_update(
     input logic [4:0] same,
     input logic       winner_same,

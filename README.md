@@ -18,36 +18,40 @@ clocks, floorplan and budgets) with [doc/interface.rst](doc/interface.rst)
 
 ## Status
 
-The design is not signed off. The lane has been routed and put through a
-whole sign-off run (run L9, runs/lane_signoff.rst), and the top has been
-placed (run T6) and taken through its clock tree (run T7). Every known miss
-stands in [signoff/pending](signoff/pending). Figures come from the runs
-named, on the commit given; runs/README.rst lists every run.
+The design is not signed off. Both levels have been routed to GDS by make:
+the lane in run L10, with a whole sign-off run that passes 25 checks
+(runs/lane_signoff.rst), and the top in run T9, a first pass without setup
+or hold repair (runs/top_route.rst). T9 showed that the history tables'
+clock gate enables needed an RTL change, which is now in: the tables are
+written one cycle after the winner from registered enables. RTL freeze has
+not been declared, because that change has not yet been placed and one of
+its cases is not reached by the bench (signoff/pending). Every known miss stands in [signoff/pending](signoff/pending).
+Figures come from the runs named; runs/README.rst lists every run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Bench on the RTL | every run passes, 40 s in all | all pass at both levels (15 and 14 items) | `make ci`, commit 2b9c0dc |
 | Mutants caught, merge_lane | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | L9 sign-off |
-| Mutants caught, merge_engine | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | runs/bench_mutants.rst |
+| Mutants caught, merge_engine | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 after the history write change | `signoff --only mutants`, runs/bench_mutants.rst |
 | Coverage, lines and branches | 90% each | engine 99.85% and 99.41%, lane 99.65% and 99.02% | `signoff --only coverage`, runs/bench_mutants.rst |
 | CTU cycles, slowest full CTU of the workload | 68,600 | 67,171 | B3, runs/bench_ctu_cycles.rst |
 | Frame time, 30 x (8 x full + bottom CTU) | 17.5 million cycles | 18.03 million (missed) | B3 |
 | History loop | 10 cycles | 9 | `make history-loop` |
 | Lane placed setup WNS, SS, 5% OCV, 30 ps uncertainty | -48 ps at placement | -6.4 ps | L4 |
-| Lane routed and extracted, slow setup and fast hold | 0 | +17.2 ps and +4.4 ps, 0 router markers | L9, runs/lane_signoff.rst |
-| Lane whole sign-off | SIGNOFF PASS | 23 checks pass (drc, lvs, equiv, rtl, power 33.6 mW, ir, mutants among them); electrical, clocks and record miss; gatesim passes after a bench fix | L9, runs/lane_signoff.rst |
-| Lane utilization (cells and taps plus SRAMs over the core) | 52% | 52.7% after routing | L9 |
+| Lane routed and extracted, slow setup and fast hold | 0 | +0.4 ps and +6.0 ps, 0 router markers | L10, runs/lane_signoff.rst |
+| Lane whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (gatesim, drc, lvs, equiv, rtl, power, ir, mutants among them); electrical (9 pins up to 0.340 ns against 0.32), clocks (one pin 63.8 ps against 60 at TT) and record open | L10, runs/lane_signoff.rst |
+| Lane utilization (cells and taps plus SRAMs over the core) | 52% | 52.5% after routing | L10 |
 | Lane aspect (height over width) | 1.4 | 1.400 (145.584 x 203.818 um) | L4 |
 | Lane cells, synthesized | 52,000 planned, 78,000 at most | 49,038 (46,687 logic cells) | L9 sign-off |
 | Engine's own cells, synthesized | 32,000 planned, 48,000 at most | 50,808 logic cells (missed) | `signoff --only size`, runs/top_cells.rst |
-| Top placed setup WNS | -48 ps at placement | -38.2 ps | T6, runs/top_scan_pins.rst |
-| Top after the clock tree | 0 | see runs/top_clock_tree.rst (clock gate enables miss) | T7 |
+| Top placed setup WNS | -48 ps at placement | -12.3 ps (66 um spine) | T9, runs/merge_engine/4_place_excerpt.txt |
+| Top routed and extracted, slow setup and fast hold | 0 | -308.4 ps and -139.0 ps without repair, 0 router markers, no overflow | T9, runs/top_route.rst |
 | Scan chain length | 3,000 flops | 2,580 (lane), 2,574 (engine) | L4, T6 |
-| Scan shift, every chain | passes | passes on the placed netlists of both levels | `scripts/scan_shift.py` |
-| Four-state reset, no control output unknown | passes | passes, 843 checks | `make four-state` |
+| Scan shift, every chain | passes | passes on the placed netlists of both levels and the routed lane (L10) | `scripts/scan_shift.py` |
+| Four-state reset, no control output unknown | passes | runs without end on this commit (passed at 5832722, 843 checks); cause not yet found | `make four-state` |
 | SLVT share | 35% of cells | 0% (lane), 0.01% (top, placed) | `make slvt-share` |
 | Constraints, early sign-off | pass | both levels pass | `make ci`, commit 6c87f1f |
-| Flat timing, IR split | see doc/checks.rst | the scripts run on the lane alone; the top is not routed | `make project-checks` |
+| Flat timing, IR split | see doc/checks.rst | flat T9 with L10 (457,660 cells): -308.4 ps func slow setup, -139.0 ps func fast hold; IR split not yet run on the top | `make project-checks`, runs/top_route.rst |
 
 ## Building
 
