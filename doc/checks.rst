@@ -98,6 +98,13 @@ reset assignment of one register is replaced by an empty statement, and the
 script must then fail (for example
 ``--drop-reset rtl/top/merge_engine.sv:result_held``).
 
+A run that has not finished after ``--timeout`` seconds (300 by default,
+against about 10 for a pass) is stopped and fails. Icarus 13.0 once looped
+for ever at time 0 here: it put the words of a function's local unpacked
+array into the sensitivity lists of the two ``always_comb`` blocks that
+call the function, so each block woke the other. That is why ``count_hot``
+in ``lane_assign.sv`` keeps its counts in a packed array.
+
 Flat timing
 -----------
 

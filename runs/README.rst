@@ -280,6 +280,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      - 0 markers
      - 82,971
      - :doc:`top_route`
+   * - L11
+     - merge_lane
+     - global route again from L10's tree, repair margins and leaf sizing
+     - +15.2
+     - 0
+     - +7.8 (fast)
+     - 0
+     - 0 markers
+     - 69,661
+     - :doc:`lane_signoff`
    * - S3
      - merge_engine
      - synthesis trial, not taken

@@ -7,6 +7,7 @@ import os
 import re
 import shutil
 import subprocess
+import threading
 import sys
 import time
 from pathlib import Path
@@ -118,6 +119,8 @@ def compile_bench(files, folder):
 def main():
     parser = argparse.ArgumentParser(description="Simulate the engine's resets from an all-unknown start with Icarus and fail on any unknown control output after them.")
     parser.add_argument("--build", default="build/four_state", help="build folder (default build/four_state)")
+    parser.add_argument("--timeout", type=float, default=300,
+                        help="seconds that the simulation may take before it counts as hung (default 300)")
     parser.add_argument("--drop-reset", metavar="FILE:REGISTER",
                         help="simulate a copy of FILE without the first assignment to REGISTER, to see the check fail")
     args = parser.parse_args()
@@ -138,14 +141,22 @@ def main():
     with open(log, "w") as out:
         process = subprocess.Popen(["vvp", "-n", str(program)], cwd=ROOT, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
+
+        # Stop a simulation that never advances, such as a zero-delay loop
+        watchdog = threading.Timer(args.timeout, process.kill)
+        watchdog.start()
         for line in process.stdout:
             out.write(line)
             lines.append(line.rstrip("\n"))
             if line.startswith(("four state:", "FOUR STATE")):
                 print(line, end="", flush=True)
         process.wait()
+        hung = not watchdog.is_alive() and process.returncode != 0
+        watchdog.cancel()
     print(f"four state: run took {time.time() - started:.0f} s, log in {log}")
 
+    if hung:
+        fail(f"vvp did not finish in {args.timeout:.0f} s")
     if process.returncode:
         fail(f"vvp ended with status {process.returncode}")
     if "FOUR STATE PASS" not in lines or any("FAIL" in line for line in lines):

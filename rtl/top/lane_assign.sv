@@ -178,7 +178,7 @@ module lane_assign (
   // Count set bits one-hot, in pairs and then by merging the pair counts,
   // so that no count is a chain through every bit
   function automatic logic [5:0] count_hot(input logic [5:0] bits);
-    logic [2:0] pair [0:2];
+    logic [2:0][2:0] pair;
     logic [4:0] four;
     for (int p = 0; p < 3; p++) begin
       pair[p] = {bits[2*p] & bits[2*p+1], bits[2*p] ^ bits[2*p+1], !bits[2*p] && !bits[2*p+1]};

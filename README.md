@@ -48,7 +48,7 @@ Figures come from the runs named; runs/README.rst lists every run.
 | Top routed and extracted, slow setup and fast hold | 0 | -308.4 ps and -139.0 ps without repair, 0 router markers, no overflow | T9, runs/top_route.rst |
 | Scan chain length | 3,000 flops | 2,580 (lane), 2,574 (engine) | L4, T6 |
 | Scan shift, every chain | passes | passes on the placed netlists of both levels and the routed lane (L10) | `scripts/scan_shift.py` |
-| Four-state reset, no control output unknown | passes | runs without end on this commit (passed at 5832722, 843 checks); cause not yet found | `make four-state` |
+| Four-state reset, no control output unknown | passes | passes, 843 checks, after a packed-array fix for an Icarus loop | `make four-state` |
 | SLVT share | 35% of cells | 0% (lane), 0.01% (top, placed) | `make slvt-share` |
 | Constraints, early sign-off | pass | both levels pass | `make ci`, commit 6c87f1f |
 | Flat timing, IR split | see doc/checks.rst | flat T9 with L10 (457,660 cells): -308.4 ps func slow setup, -139.0 ps func fast hold; IR split not yet run on the top | `make project-checks`, runs/top_route.rst |
