@@ -137,3 +137,25 @@ sizing now comes last in the step, after hold repair, in an incremental
 route of its own. L11 was then stopped to leave the machine to the top's
 routing, so the lane keeps L10's database and views, and both fixes are
 still unproven on the lane.
+
+Run L11
+-------
+
+Run L11 repeated the lane's global route, detailed route and final step
+from L10's clock tree with the step's new margins and clock leaf sizing
+(three leaf buffers sized up): +15.2 ps slow setup, +7.8 ps fast hold, 0
+router markers, 69,661 cells at 52.5%. A whole run on it
+(``signoff run signoff/merge_lane.toml -D lane=build/merge_lane_l11 -j 6
+--record``, 29 minutes) signed the lane off and wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 406 s
+   PASS  clocks       16 of 16 items passed, 941 s
+   PASS  gatesim      20 of 20 items passed, 1327 s
+   PASS  drc          3 of 3 items passed, 1589 s
+   PASS  mutants      2 of 2 items passed, 1712 s
+   SIGNOFF PASS merge_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top of run T9 still holds the L10 lane, whose views and GDS it was
+built with.

@@ -19,8 +19,7 @@ clocks, floorplan and budgets) with [doc/interface.rst](doc/interface.rst)
 ## Status
 
 The design is not signed off. Both levels have been routed to GDS by make:
-the lane in run L10, with a whole sign-off run that passes 25 checks
-(runs/lane_signoff.rst), and the top in run T9, a first pass without setup
+the lane in run L11, which is signed off (SIGNOFF PASS, runs/lane_signoff.rst), and the top in run T9, a first pass without setup
 or hold repair (runs/top_route.rst). T9 showed that the history tables'
 clock gate enables needed an RTL change, which is now in: the tables are
 written one cycle after the winner from registered enables. RTL freeze has
@@ -38,8 +37,8 @@ Figures come from the runs named; runs/README.rst lists every run.
 | Frame time, 30 x (8 x full + bottom CTU) | 17.5 million cycles | 18.03 million (missed) | B3 |
 | History loop | 10 cycles | 9 | `make history-loop` |
 | Lane placed setup WNS, SS, 5% OCV, 30 ps uncertainty | -48 ps at placement | -6.4 ps | L4 |
-| Lane routed and extracted, slow setup and fast hold | 0 | +0.4 ps and +6.0 ps, 0 router markers | L10, runs/lane_signoff.rst |
-| Lane whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (gatesim, drc, lvs, equiv, rtl, power, ir, mutants among them); electrical (9 pins up to 0.340 ns against 0.32), clocks (one pin 63.8 ps against 60 at TT) and record open | L10, runs/lane_signoff.rst |
+| Lane routed and extracted, slow setup and fast hold | 0 | +15.2 ps and +7.8 ps, 0 router markers (sign-off: +7.1 ps and +7.8 ps) | L11, runs/lane_signoff.rst |
+| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, power 32.4 mW, recorded in runs/signoff.csv | L11 (`-D lane=build/merge_lane_l11`), runs/lane_signoff.rst |
 | Lane utilization (cells and taps plus SRAMs over the core) | 52% | 52.5% after routing | L10 |
 | Lane aspect (height over width) | 1.4 | 1.400 (145.584 x 203.818 um) | L4 |
 | Lane cells, synthesized | 52,000 planned, 78,000 at most | 49,038 (46,687 logic cells) | L9 sign-off |
