@@ -85,3 +85,26 @@ stayed at 99.75% of lines and 99.30% of branches, mutants rose to 27 of 30
 stays at 9 cycles. The change has not yet been placed or routed, and the
 bench never starts a CU in the cycle right after a winner, which is the
 one case with new logic (signoff/pending).
+
+Sign-off of T9
+--------------
+
+A run of ``signoff run signoff/merge_engine.toml -j 6 --only
+lock,design,logic,timing,placement,macros,grid,routing,power,ir,lvs`` on T9
+(with L10's views and GDS) passed structure, placement, crossings, grid,
+power, parasitics, corners, macros and lvs. It failed or left open:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 50 s
+   FAIL  equiv        5 of 6 items passed, 196 s
+   FAIL  rtl          4 of 6 items passed, 757 s
+   FAIL  electrical   7 of 13 items passed, 2968 s
+   OPEN  slack        32 of 42 items passed, 2970 s
+   FAIL  ir           2 of 3 items passed, 4895 s
+   fail drop/VSS: 9.918 % (at most 1.5), 69.4 mV at u_pll (24.32, 28.356)
+
+Each has a row in signoff/pending with its cause as far as it is known.
+The run's remaining checks (clocks, routing and the constraint checks) had
+not reported when this record was written, and drc, gatesim, bench,
+coverage and mutants were left out of it.
