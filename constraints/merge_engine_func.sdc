@@ -88,12 +88,29 @@ set_output_delay {*}[at_mean_arrival clk_ring] -min 0 $ring_outputs
 # they are timed here as a lane port is, with half the period outside, so
 # that the chains' first and last flops stay next to their pins.
 set scan_outside 476
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}[at_mean_arrival clk_core] -max $scan_outside $scan_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival clk_core] -max $scan_outside $scan_outputs
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 $scan_outputs
+
+# The lanes' chains run from their ports straight to the lane pins, whose
+# own budget inside the lane is 476 ps. Their ports get 300 ps outside,
+# which leaves 176 ps for the wire across the spine.
+set lane_scan_outside 300
+set lane_scan_inputs {}
+set lane_scan_outputs {}
+for {set bit 4} {$bit < 28} {incr bit} {
+  lappend lane_scan_inputs [get_ports "scan_in\[$bit\]"]
+  lappend lane_scan_outputs [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}[at_mean_arrival clk_core] -max $lane_scan_outside $lane_scan_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $lane_scan_inputs
+set_output_delay {*}[at_mean_arrival clk_core] -max $lane_scan_outside $lane_scan_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 $lane_scan_outputs
+
+# Ring scan ports
 set_input_delay {*}[at_mean_arrival clk_ring] -max $ring_outside [get_ports scan_ring_in]
 set_input_delay {*}[at_mean_arrival clk_ring] -min 0 [get_ports scan_ring_in]
 set_output_delay {*}[at_mean_arrival clk_ring] -max $ring_outside [get_ports scan_ring_out]

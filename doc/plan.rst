@@ -456,8 +456,12 @@ fill buffer the lane has 10,396 flops and its chains up to 2,580.
 Each chain begins at the scan flop nearest its ``scan_in`` pin and ends at
 the scan flop nearest its ``scan_out`` pin, and the flops between them are
 ordered in columns across the chain's own slice of the die. In the ``func``
-mode the scan ports have the lane port budget of 476 ps outside, so the
-first and last flops must sit next to the pins. For the same reason each
+mode the engine's own scan ports have the lane port budget of 476 ps
+outside, so the first and last flops must sit next to the pins. The lanes'
+chains pass from their ports to the lane pins with no register between,
+and the lane takes 476 ps of the period inside, so their ports (bits 27 to
+4) have 300 ps outside, which leaves 176 ps for the wire to the lane. With
+476 ps outside they missed by 46 ps after the tree (run T11). For the same reason each
 lane's scan ports lie on the side edge nearest that lane's scan pins, in the
 spine: those of lanes 0 and 3 and the inputs of lanes 1 and 4 on the west
 edge, the rest on the east edge. From the south corner, lane 5's scan inputs

@@ -72,6 +72,55 @@ $pll_clock setSigType CLOCK
 $port_input connect $port_net
 puts "cts: registers' tree built"
 
+# Give each register that hangs on a trunk net a leaf buffer of its own.
+# The builder left single ring registers on nets that drive leaf buffers
+# over up to 200 um, and their clock pins saw 120 ps of slew at the
+# typical corner against a limit of 60 ps (run T9).
+set trunk_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      incr buffers
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 20.0]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] ok x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] trunk_leaf_$trunk_registers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set leaf [odb::dbNet_create $block trunk_leaf_${trunk_registers}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    incr trunk_registers
+  }
+}
+puts "cts: $trunk_registers registers on trunk nets given leaf buffers"
+
 # Build each lane clock's tree by hand: a buffer at the middle of the
 # lanes' pins and one a lane column, which drives the column's south and
 # north lane. The registers' branch is marked for the balancing step.

@@ -78,7 +78,7 @@ set lane_pitch [expr {$lane_w + $channel}]
 set die_w [expr {$strip_w + 3 * $lane_w + 2 * $channel + $east_w}]
 set row_w [expr {$die_w - 2 * $margin}]
 set target_use 0.5
-set spine_h [snap 66.0 $row_h]
+set spine_h [snap $::env(SPINE_HEIGHT) $row_h]
 set fixed_free [expr {($strip_w - $margin) * 2 * $lane_h - ($pll_w + $pll_halo) * ($pll_h + $pll_halo)
                       + 2 * 2 * $channel * $lane_h + 2 * ($east_w - $margin) * $lane_h}]
 set spine_need [expr {($top_area / $target_use - $fixed_free) / $row_w}]

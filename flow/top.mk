@@ -15,6 +15,10 @@ TOP_LANE_LIB_TT ?= $(TOP_LANE_VIEWS)/merge_lane_tt.lib
 TOP_LANE_LIB_FF ?= $(TOP_LANE_VIEWS)/merge_lane_ff.lib
 TOP_VIEWS := views/core_pll.lef views/core_pll_ss.lib $(TOP_LANE_LEF) $(TOP_LANE_LIB_SS)
 
+# Spine height (um, at least) and the placer's target density
+TOP_SPINE_HEIGHT ?= 66
+TOP_PLACE_DENSITY ?= 0.60
+
 TOP_ENV := \
   DESIGN=merge_engine \
   BUILD_DIR=$(TOP_DIR) \
@@ -28,7 +32,7 @@ TOP_ENV := \
   MACRO_LIBS_FF='views/core_pll_ff.lib $(TOP_LANE_LIB_FF)' \
   SDC_FILE=$(TOP_FUNC_SDC) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 \
-  PLACE_DENSITY=0.60 PLACE_ROUTABILITY=1 \
+  SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_ROUTABILITY=1 \
   SCAN_ENABLE=test_scan_enable \
   SCAN_CHAINS='clk_core scan_in[0] scan_out[0] ; clk_core scan_in[1] scan_out[1] ; clk_core scan_in[2] scan_out[2] ; clk_core scan_in[3] scan_out[3] ; clk_ring scan_ring_in scan_ring_out' \
   SCAN_MAX_LENGTH=3000 \

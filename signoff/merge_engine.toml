@@ -47,12 +47,14 @@ ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
-# scan ports outside shift, timed as lane ports
+# scan ports outside shift: the engine's own chains timed as lane ports
+# (0.476 ns outside), the lanes' chains with 0.3 ns outside, since the
+# lane's pin takes the other half period
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.476]
-output_ns = [0.0, 0.476]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 # the core reset seen by the north, west and east neighbours
 [[timing.port]]
