@@ -531,14 +531,14 @@ between lanes in a row are 12 um. A west strip 64 um wide holds the PLL,
 40 x 48 um, at the die's south-west corner with its 8 um cell keep-out. A
 first outline is 64 + 3 x 114 + 2 x 12 + 10 = about 440 um wide and
 2 x 160 + 44 + 8 = about 372 um tall. With the lane at 145.6 x 203.8 um and
-the spine at 66 um, the die is 534.8 x 482.5 um.
+the spine at 100.2 um, the die is 534.8 x 516.5 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Contents
-   * - Spine, 66 um tall
+   * - Spine, 100 um tall
      - ``merge_list``, ``history_table``, ``cost_select`` at the centre;
        ``source_broadcast``, ``miss_arbiter`` and the lane port registers
        along it; ``result_output`` at the east end with the ``md_*`` pins on
@@ -575,7 +575,11 @@ M2, M4 and M6. M4 (48 nm pitch) and M6 (64 nm) give 36 tracks per um, and at
 half of them for these wires 650 signals need about 36 um. The top's own
 logic at the spine's centre needs tracks of its own as well: the first
 global route of a 44 um spine overflowed on M2 and M4 there (run T8,
-runs/top_global_route.rst), so the spine is 66 um tall. North-south wiring
+runs/top_global_route.rst), and that of a 66 um spine with the second
+pass's logic overflowed at the cut between the west and middle lane
+columns, where the top's logic is densest (run T11q). The spine is 100 um
+tall, placed at a target density of 0.45, which brings the peak from 36.9
+to 25.4 nets crossing per um of spine (runs/top_spine.rst). North-south wiring
 may cross the lanes on M7. The engine routes on M2 to M7.
 
 The grid has M7 straps over the whole die joined to the lanes' M6 pins, and

@@ -64,9 +64,11 @@ set y_step 2.16
 set row_h 0.27
 
 # Derive the outline. The west strip holds the PLL and its keep-out, the
-# channels are at most 12 um, and the spine is at least 66 um tall for the
-# east-west wiring. At 44 um, which the lanes' port wires alone need, the
-# top's first global route overflowed on M2 and M4 at the spine's centre.
+# channels are at most 12 um, and the spine is at least SPINE_HEIGHT tall
+# for the east-west wiring (100 um from flow/top.mk). At 44 um, which the
+# lanes' port wires alone need, the top's first global route overflowed on
+# M2 and M4 at the spine's centre; at 66 um the second pass overflowed at
+# the cut between the west and middle lane columns (runs/top_spine.rst).
 # The spine grows further only if the top's cells would fill the free area
 # beyond half.
 set margin [snap 4.0 $y_step]

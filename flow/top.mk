@@ -15,9 +15,12 @@ TOP_LANE_LIB_TT ?= $(TOP_LANE_VIEWS)/merge_lane_tt.lib
 TOP_LANE_LIB_FF ?= $(TOP_LANE_VIEWS)/merge_lane_ff.lib
 TOP_VIEWS := views/core_pll.lef views/core_pll_ss.lib $(TOP_LANE_LEF) $(TOP_LANE_LIB_SS)
 
-# Spine height (um, at least) and the placer's target density
-TOP_SPINE_HEIGHT ?= 66
-TOP_PLACE_DENSITY ?= 0.60
+# Spine height (um, at least) and the placer's target density. At 100 um
+# and 0.45 the placed top has about 25 crossing nets per um of spine at its
+# peak, against 37 in T11q, whose global route overflowed there
+# (runs/top_spine.rst, scripts/spine_cut.py).
+TOP_SPINE_HEIGHT ?= 100
+TOP_PLACE_DENSITY ?= 0.45
 
 TOP_ENV := \
   DESIGN=merge_engine \
