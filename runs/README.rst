@@ -340,6 +340,66 @@ is at the fast corner. DRC is the detailed router's marker count.
      -
      - 46,302 logic
      - :doc:`top_cells`
+   * - T12b
+     - merge_engine
+     - placement trial on the placed lane's views, spine 88.1 um, density 0.60
+     - -22.5
+     - -57.3
+     - +35.5
+     - not routed
+     - not routed
+     - 82,309
+     - :doc:`top_spine`
+   * - T12d
+     - merge_engine
+     - placement trial on the placed lane's views, spine 88.1 um, density 0.45
+     - -13.1
+     - -24.6
+     - +36.5
+     - not routed
+     - not routed
+     - 83,544
+     - :doc:`top_spine`
+   * - T12g
+     - merge_engine
+     - placement trial on the placed lane's views, spine 94.3 um, density 0.45
+     - -42.0
+     - -105.0
+     - +35.5
+     - not routed
+     - not routed
+     - 83,910
+     - :doc:`top_spine`
+   * - T12e
+     - merge_engine
+     - placement trial on the placed lane's views, spine 100.2 um, density 0.50
+     - -37.2
+     - -93.3
+     - +35.6
+     - not routed
+     - not routed
+     - 83,734
+     - :doc:`top_spine`
+   * - T12f
+     - merge_engine
+     - placement trial on the placed lane's views, spine 100.2 um, density 0.45
+     - -30.1
+     - -77.8
+     - +36.6
+     - not routed
+     - not routed
+     - 84,193
+     - :doc:`top_spine`
+   * - T12
+     - merge_engine
+     - placement by make, spine 100.2 um, density 0.45, routed lane views of L11
+     - -14.3
+     - -19.1
+     - +36.2
+     - not routed
+     - not routed
+     - 84,205
+     - :doc:`top_spine`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

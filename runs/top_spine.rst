@@ -1,0 +1,133 @@
+Top spine height and placement density
+======================================
+
+The verification copy of the second pass, T11q, stopped in global route
+with 2,602 overflows (GRT-0116), all of them in the west half of the 66 um
+spine around the channel between the first and second lane columns
+(runs/top_second_pass.rst). This record finds where the spine's wiring
+crowds, sets its height and the placer's density for the next runs, and
+follows run T12, the second pass built by make with those settings.
+
+Where the spine crowds
+----------------------
+
+The lanes block M1 to M6, so every net with pins on both sides of a
+vertical cut through the spine runs east-west inside the spine on M2, M4 or
+M6. ``scripts/spine_cut.py`` counts, for each cut one micron apart, the
+signal nets whose placed pins span the cut and reach into the spine's band,
+and divides by the spine's height. The count uses pin positions, so it is
+that of the placement, before routing detours and before the tree's and
+the repair's buffers.
+
+The count on trial T12f (spine 100 um, density 0.45), every 10 um from x =
+120 to 330 um (``spine_cut.py --profile``):
+
+.. code-block:: text
+
+     x    120    928    9.3/um        x    230   2281   22.8/um
+     x    150   1178   11.8/um        x    240   1812   18.1/um
+     x    180   1431   14.3/um        x    260   1592   15.9/um
+     x    190   1829   18.3/um        x    280   1807   18.0/um
+     x    200   2174   21.7/um        x    300   1623   16.2/um
+     x    210   2538   25.3/um        x    310   1127   11.2/um
+     x    220   2464   24.6/um        x    330    819    8.2/um
+
+The first lane column ends at x = 209.6 um. The peak lies at the cut
+between the west and middle lane columns in every placement below, where
+about 2,500 nets cross: the placer pulls the top's own logic (merge list,
+miss arbiter, both history tables, neighbour store, fill head and the
+lanes' spine registers) towards the west pins and the first two columns'
+ports, and the east third of the spine, past x = 360 um, stays nearly
+empty (runs/merge_engine/place.png, run T12, red cells and blue
+flops). The
+number of crossing nets hardly changes with the spine's height or the
+density, so the count per micron falls with the height.
+
+An earlier count with the same definition, by a probe that this script
+replaces, on databases that were not kept: T9 placed 31.3 per um (its
+global route converged after 26 extra iterations), T11 placed 35.8, T11q
+after its tree 36.9 (overflowed), a trial at 66 um and density 0.45
+31.5 (setup WNS -45.2 ps) and one at 80 um and 0.50 30.4 (-18.9 ps).
+
+Trials
+------
+
+Each trial placed the same synthesized netlist of the current RTL on the
+placed lane's views (ideal clocks), three threads each, from the floorplan
+to ``4_place`` with make's ``TOP_SPINE_HEIGHT`` and ``TOP_PLACE_DENSITY``.
+Setup WNS is at the slow corner with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Spine (um)
+     - Density
+     - Die (um)
+     - Peak (nets per um)
+     - Nets at the peak
+     - Setup WNS (ps)
+     - Cells
+   * - T12b
+     - 88.1
+     - 0.60
+     - 534.8 x 504.4
+     - 29.0
+     - 2,554
+     - -22.5
+     - 82,309
+   * - T12d
+     - 88.1
+     - 0.45
+     - 534.8 x 504.4
+     - 28.1
+     - 2,470
+     - -13.1
+     - 83,544
+   * - T12g
+     - 94.3
+     - 0.45
+     - 534.8 x 510.6
+     - 27.3
+     - 2,571
+     - -42.0
+     - 83,910
+   * - T12e
+     - 100.2
+     - 0.50
+     - 534.8 x 516.5
+     - 25.8
+     - 2,581
+     - -37.2
+     - 83,734
+   * - T12f
+     - 100.2
+     - 0.45
+     - 534.8 x 516.5
+     - 25.4
+     - 2,547
+     - -30.1
+     - 84,193
+
+Setup WNS moves by 30 ps between trials without a trend in the spine's
+height (94 um reads worse than both 88 and 100), so at placement it is
+noise of the placer against the limit of -48 ps, and the choice rests on
+the count. T12f has the lowest, 19% under T9's, which converged, and 31%
+under T11q's, which did not; the tree's buffers and hold repair (4,173
+hold buffers in T11) still come on top. Its die is 34 um taller than
+T11's. The spine is 100 um and the density 0.45 from here on
+(``flow/top.mk``).
+
+Run T12
+-------
+
+T12 is ``make top-gds`` at commit 9fe03ab with the routed lane views of
+L11, rebuilt by make on this machine with the same figures as L11 (slow
+setup +15.2 ps, fast hold +7.8 ps, 69,661 cells).
+
+At placement T12 reads -14.3 ps of setup WNS (7 endpoints, the worst the
+north port release into ``ref_fill_ready``) and +36.2 ps of hold, with
+84,205 cells, and a peak of 25.2 crossing nets per um of spine (2,523
+nets at x = 210 um). ``make top-check`` passes: channels 11.664 um, the
+five chains of 2,588, 2,588, 2,587, 2,588 and 226 flops, the ring chain
+through the six lanes.

@@ -57,7 +57,7 @@ runs/README.rst lists every run.
 | Lane aspect (height over width) | 1.4 | 1.400 (145.584 x 203.818 um) | L4 |
 | Lane cells, synthesized | 52,000 planned, 78,000 at most | 49,038 (46,687 logic cells) | L9 sign-off |
 | Engine's own cells, synthesized | 32,000 planned, 48,000 at most | 50,808 logic cells (missed) | `signoff --only size`, runs/top_cells.rst |
-| Top placed setup WNS | -48 ps at placement | -12.3 ps (66 um spine) | T9, runs/merge_engine/4_place_excerpt.txt |
+| Top placed setup WNS | -48 ps at placement | -14.3 ps (100 um spine, density 0.45) | T12, runs/merge_engine/4_place_excerpt.txt |
 | Top routed and extracted, slow setup and fast hold | 0 | -308.4 ps and -139.0 ps without repair, 0 router markers, no overflow | T9, runs/top_route.rst |
 | Top after its tree, slow setup and fast hold | 0 | -46.3 ps (40 endpoints) and -28.5 ps (305) after repair, from -182.1 ps and -83.1 ps | T11, runs/top_second_pass.rst |
 | Scan chain length | 3,000 flops | 2,580 (lane), 2,574 (engine) | L4, T6 |
