@@ -114,10 +114,12 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts_tree.odb flow/cts_top_repair.tcl flow/cor
 # endpoints on the top are lanes' scan inputs in the func mode, which no
 # pass could mend, and hold repair stalled there after about 2,000
 # buffers (runs T10 and T11), so a second round at global route would add
-# half an hour or more for little.
-$(TOP_DIR)/5_1_grt.odb: TOP_ENV += SETUP_REPAIR=0 HOLD_REPAIR=0
+# half an hour or more for little. The two settings go on the step's own
+# command line: as target-specific variables they reached the tree's step
+# too whenever make built it on the way to global route, and T12's first
+# tree went without repair.
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
-	$(call step,$(TOP_ENV) $(OPENROAD) flow/global_route.tcl,5_1_grt)
+	$(call step,$(TOP_ENV) SETUP_REPAIR=0 HOLD_REPAIR=0 $(OPENROAD) flow/global_route.tcl,5_1_grt)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/detail_route.tcl $(TOP_COMMON)
 	$(call step,$(TOP_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl,5_2_route)
