@@ -131,3 +131,98 @@ north port release into ``ref_fill_ready``) and +36.2 ps of hold, with
 nets at x = 210 um). ``make top-check`` passes: channels 11.664 um, the
 five chains of 2,588, 2,588, 2,587, 2,588 and 226 flops, the ring chain
 through the six lanes.
+
+T12's first tree went without repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-gds`` built the tree's step on its way to global route, and the
+global route's ``SETUP_REPAIR=0 HOLD_REPAIR=0``, written as target-specific
+variables, reached that step too (GNU make passes them to a target's
+prerequisites), so the tree's step printed ``cts: setup repaired`` with no
+repair and no hold repair at all. T11's tree had been built by ``make
+top-cts``, which does not pass through the global route's target, so the
+fault did not show there. Global route was stopped and the settings moved
+onto the step's own command line (``flow/top.mk``). The unrepaired tree,
+read with placement parasitics (a probe session over every failing
+endpoint, not committed):
+
+.. code-block:: text
+
+   report: 4_cts slow setup WNS -291.6 ps TNS -33533.5 ps, 1293 failing
+   report: 4_cts slow hold WNS -90.0 ps TNS -14932.3 ps, 655 failing
+   report: 4_cts fast hold WNS -68.6 ps TNS -24341.8 ps, 1633 failing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing endpoints
+     - Slow setup
+     - Slow hold
+     - Fast hold
+   * - clock gate enables (ICG ENA)
+     - 60, worst -291.6 ps
+     - 0
+     - 0
+   * - flop data (D)
+     - 1,212, worst -114.4 ps
+     - 298, worst -69.6 ps
+     - 471, worst -45.9 ps
+   * - flop scan inputs (SI)
+     - 0
+     - 377, worst -90.0 ps
+     - 1,178, worst -68.6 ps
+   * - output ports and lane pins
+     - 8, worst -38.9 ps
+     - 0
+     - 0
+
+The worst setup path runs from ``u_cost_select.winner_valid`` to the
+enable of ``u_neighbour_store.g_entry[28].u_gate.u_icg``. Its launching
+register hangs at 904.8 ps on the registers' tree, which the tree builder
+put behind six delay buffers (``delaybuf_59`` to ``delaybuf_64``, 140 ps)
+to meet the gated branches, while the gate's own clock pin sits on the
+gates' tree at 639.6 ps: the enable has 265 ps less than a period before
+the gate's 83 ps setup time. That is the price of the gated branches'
+depth below each gate, and setup repair can only shorten the enable logic
+against it. Of the fast hold misses, 531 start in the neighbour store,
+whose entries are all gated, and most end on scan inputs, where a chain
+joins registers on branches of different arrival.
+
+Of the 60 failing gate enables, with placement parasitics on the
+unrepaired tree (a second probe session, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gates
+     - Enable launched by
+     - Failing
+     - Worst (ps)
+   * - ``u_neighbour_store.g_entry[*].u_gate``
+     - ``u_cost_select.winner_valid``
+     - 11
+     - -291.6
+   * - ``u_miss_arbiter.gen_entry_tile[*].u_tile_gate``
+     - ``u_miss_arbiter.previous_entry[*]``
+     - 32
+     - -189.1
+   * - ``u_merge_list.u_flag_gate``
+     - ``u_cost_select.winner_valid``
+     - 1
+     - -99.1
+   * - ``u_fill_head_gate``
+     - ``u_miss_arbiter.previous_entry[*]``
+     - 1
+     - -70.1
+   * - ``u_neighbour_store.g_entry[*].u_gate``
+     - ``u_motion_input.neighbour_count[*]``, ``u_clock_reset.rst_core_top_n``
+     - 15
+     - -40.9
+
+The tile gates' enable is ``allocate && free_pick[entry]``, where
+``allocate`` waits for a 32-way OR of the join compares, and the
+neighbour store's is ``winner_valid && winner_hot[i]`` with
+``winner_valid`` fanned out across the spine. T11's tree, on the 66 um
+spine at density 0.60, repaired these paths to better than its worst of
+-46.3 ps, so the taller and sparser spine lengthened the enables' wires:
+the spine's fix for the router costs the gate enables about 100 ps.
