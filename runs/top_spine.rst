@@ -226,3 +226,72 @@ neighbour store's is ``winner_valid && winner_hot[i]`` with
 spine at density 0.60, repaired these paths to better than its worst of
 -46.3 ps, so the taller and sparser spine lengthened the enables' wires:
 the spine's fix for the router costs the gate enables about 100 ps.
+
+Gate enables on the trial placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see whether the spine's settings decide the gate enables, the same
+tree and balance steps, without repair, were run on four of the trial
+placements with the routed lane views (``flow/cts_top.tcl`` and
+``flow/cts_top_repair.tcl`` with ``SETUP_REPAIR=0 HOLD_REPAIR=0``, two
+threads each, then the gate enable probe). Slow setup with placement
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree on
+     - Spine, density
+     - Setup WNS (ps)
+     - Failing
+     - Neighbour store gates (ps)
+     - Tile gates (ps)
+   * - T11, for comparison
+     - 66, 0.60
+     - -182.1
+     - 759
+     -
+     -
+   * - T12b
+     - 88, 0.60
+     - -230.9
+     - 1,719
+     - -230.9 (28)
+     - -116.8 (11)
+   * - T12d
+     - 88, 0.45
+     - -294.8
+     - 2,872
+     - -294.8 (36)
+     - -104.3 (27)
+   * - T12g
+     - 94, 0.45
+     - -258.4
+     - 613
+     - -258.4 (18)
+     - -108.2 (29)
+   * - T12e
+     - 100, 0.50
+     - -184.8
+     - 700
+     - -184.8 (22)
+     - -154.6 (30)
+   * - T12
+     - 100, 0.45
+     - -291.6
+     - 1,293
+     - -291.6 (11)
+     - -189.1 (32)
+
+In every placement the worst endpoint is a neighbour store gate enabled
+from ``u_cost_select.winner_valid``, between -185 and -295 ps with no
+trend in the spine's height or the density: where the placer puts the
+cost select against the 48 entry gates decides it. The path is short in
+logic (an AND with a registered decode, then the OR with the record and
+clear terms) and long in wire, and it starts on an ungated register and
+ends on a gate's clock pin, which sits a gated branch's depth ahead of the
+registers. Setup repair on T12's tree worked on it for 67 minutes (3,600
+moves) without moving the worst slack from -196.6 ps, and was stopped.
+The cure lies in the RTL or the tree, not the spine: an enable launched
+from a register beside the gates (a copy of the winner's valid, or the
+load registered a cycle ahead), or gates that sit later on the tree.
