@@ -123,7 +123,10 @@ dict for {gate arrivals} $groups {
   if {$count <= 0} {
     continue
   }
-  delay_ahead [[$block findInst $gate] findITerm CLK] [string map {[ _ ] _ . _} $gate]_delay $count
+  # The database escapes the gate's brackets, so the backslashes go too:
+  # names with a backslash before an underscore broke the SPEF that the
+  # final step reads back (STA-1670, run T12q)
+  delay_ahead [[$block findInst $gate] findITerm CLK] [string map {"\\" "" [ _ ] _ . _} $gate]_delay $count
   incr delayed
   incr added $count
 }

@@ -286,7 +286,7 @@ parasitics:
 In every placement the worst endpoint is a neighbour store gate enabled
 from ``u_cost_select.winner_valid``, between -185 and -295 ps with no
 trend in the spine's height or the density: where the placer puts the
-cost select against the 48 entry gates decides it. The path is short in
+cost select against the 36 entry gates decides it. The path is short in
 logic (an AND with a registered decode, then the OR with the record and
 clear terms) and long in wire, and it starts on an ungated register and
 ends on a gate's clock pin, which sits a gated branch's depth ahead of the
