@@ -400,6 +400,76 @@ is at the fast corner. DRC is the detailed router's marker count.
      - not routed
      - 84,205
      - :doc:`top_spine`
+   * - T12 tree
+     - merge_engine
+     - clock tree and balance, repair left out by a make fault
+     - -291.6 (after the tree)
+     - -33,534
+     - -68.6 (fast)
+     - not routed
+     - not routed
+     - 85,983
+     - :doc:`top_spine`
+   * - T12 repair
+     - merge_engine
+     - setup repair on T12's tree, stopped after 67 minutes at -196.6 ps
+     - -196.6
+     - -40,533
+     - not reached
+     - not routed
+     - not routed
+     - not written
+     - :doc:`top_spine`
+   * - T12b tree
+     - merge_engine
+     - tree and balance on trial T12b, no repair
+     - -230.9 (after the tree)
+     - -47,169
+     - -86.2 (fast)
+     - not routed
+     - not routed
+     - trial
+     - :doc:`top_spine`
+   * - T12d tree
+     - merge_engine
+     - tree and balance on trial T12d, no repair
+     - -294.8 (after the tree)
+     - -95,752
+     - -66.2 (fast)
+     - not routed
+     - not routed
+     - trial
+     - :doc:`top_spine`
+   * - T12g tree
+     - merge_engine
+     - tree and balance on trial T12g, no repair
+     - -258.4 (after the tree)
+     - -14,801
+     - -64.5 (fast)
+     - not routed
+     - not routed
+     - trial
+     - :doc:`top_spine`
+   * - T12e tree
+     - merge_engine
+     - tree and balance on trial T12e, no repair
+     - -184.8 (after the tree)
+     - -22,418
+     - -99.5 (fast)
+     - not routed
+     - not routed
+     - trial
+     - :doc:`top_spine`
+   * - T12q
+     - merge_engine
+     - T12's unrepaired tree routed to GDS, final step with extracted parasitics
+     - -226.2
+     - -43,893
+     - -74.3 (fast)
+     - 0
+     - 0 markers
+     - 85,999
+     - :doc:`top_spine`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

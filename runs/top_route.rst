@@ -52,7 +52,8 @@ renamed on the routed database by a one-off script ahead of a second run of
 the final step, so T9's database is not exactly what make builds from the
 committed scripts; the next run of the top is.
 
-The picture is runs/merge_engine/route.png. Still to do on the top: the
+The picture was runs/merge_engine/route.png, which now shows run T12q
+(runs/top_spine.rst). Still to do on the top: the
 history tables' clock gate enables (RTL), the clock net buffers from
 placement repair and the skew of the gated branches, then setup and hold
 repair with the flow's margins.

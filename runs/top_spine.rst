@@ -295,3 +295,55 @@ moves) without moving the worst slack from -196.6 ps, and was stopped.
 The cure lies in the RTL or the tree, not the spine: an enable launched
 from a register beside the gates (a copy of the winner's valid, or the
 load registered a cycle ahead), or gates that sit later on the tree.
+
+Run T12q: the unrepaired tree, routed
+-------------------------------------
+
+T12's first tree (without repair, above) was kept as T12q, a
+verification copy that checks the spine and the sign-off fixes of the
+second pass ahead of timing, as T11q was meant to. Its database was
+copied into its own build folder and routed there by ``make top-gds
+TOP_DIR=build/t12q`` at commit 118ece0.
+
+Global route converged: 22 extra iterations and no overflow, in 18
+minutes with repair_design, where T11q's 66 um spine stopped after 50
+with 2,602 overflows (GRT-0116):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2807093        470953           16.78%             0 /  0 /  0
+   M3             3517128        504765           14.35%             0 /  0 /  0
+   M4             2693169        344591           12.80%             0 /  0 /  0
+   M5             2589469        148247            5.72%             0 /  0 /  0
+   M6             1674917        105934            6.32%             0 /  0 /  0
+   M7             1657529          1612            0.10%             0 /  0 /  0
+   Total         14939305       1576102           10.55%             0 /  0 /  0
+
+Detailed route ended with 0 router markers after 22 minutes at 8 threads
+(8.8 GB at its peak). The final step then stopped reading back its own
+SPEF:
+
+.. code-block:: text
+
+   [ERROR STA-1670] build/t12q/6_final.spef line 68906, syntax error
+
+The balance step had named the buffers ahead of 46 gates from the gate's
+database name with the brackets mapped to underscores, but not the
+escape backslashes before them (``gen_lane_spine\_0\__u_cand_gate_u_icg_delay_0_net``).
+The step now drops them (``flow/cts_top_repair.tcl``). For T12q, a probe
+session (not committed) renamed those 46 nets and 46 buffers in
+``5_2_route.odb`` before make ran the final step again, which wrote the
+database, the SPEF and the GDS. The final step's timing, with extracted
+parasitics and no repair after the tree:
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS -226.2 ps TNS -43893.2 ps, 1381 failing
+   report: 6_final slow hold WNS -97.3 ps TNS -19219.7 ps, 721 failing
+   report: 6_final fast setup WNS 42.8 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast hold WNS -74.3 ps TNS -30017.2 ps, 1849 failing
+   report: 6_final utilization 71.2%, 85999 cells, 10191.1 um2, SLVT 0.0%
+
+The routed layout is runs/merge_engine/route.png. ``make slvt-share
+TOP_DIR=build/t12q`` reads 2 SLVT cells of 67,984 (0.00%).

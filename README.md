@@ -20,23 +20,25 @@ clocks, floorplan and budgets) with [doc/interface.rst](doc/interface.rst)
 
 The design is not signed off. Both levels have been routed to GDS by make:
 the lane in run L11, which is signed off (SIGNOFF PASS,
-runs/lane_signoff.rst), and the top in run T9, a first pass without setup
-or hold repair (runs/top_route.rst). The second pass of the top
+runs/lane_signoff.rst, and again on its rebuild by make on the current
+machine, with the same figures), and the top in run T9, a first pass
+without setup or hold repair (runs/top_route.rst), and in run T12q, the
+second pass without repair (runs/top_spine.rst). The second pass
 (runs/top_second_pass.rst) takes the current RTL and fixes the faults that
-T9's sign-off found: the ring chain's order, register names after
-synthesis, the ground bump at the PLL, the test mode's slews and the skew
-of the gated clock branches. Its run T11 has been placed and its clock
-tree built and repaired, and has not yet been routed or signed off. A copy
-of T11's tree without repair did not converge in global route, because
-the west half of the spine overflows, so the spine needs room before the
-second pass can be routed.
+T9's sign-off found. Its spine is 100 um tall and placed at a density of
+0.45, on which global route converged with no overflow where the 66 um
+spine of T11q had stopped. The tree's setup repair (run T12) stalls at
+-196.6 ps on the clock gate enables of the neighbour store and of the miss
+arbiter's tile table, which the spine's settings do not decide: those
+enables need a register beside their gates, or gates later on the tree.
+T12q, T12's tree routed without repair, has been through every check of
+the sign-off command but drc (see the record), and the T9 faults that it
+was routed to verify are gone.
 
 RTL freeze is declared at commit fabdc8e. The RTL under rtl/ has not
-changed since commit 462e64a, the bench reaches every case that the plan
-names (the last, a CU start while a history write is pending, by the
-`history` case), and the worst setup endpoint left after T11's tree
-repair is a lane's scan input timed in the func mode, not a path of the
-logic. Every known miss stands in
+changed since commit 462e64a, and the bench reaches every case that the
+plan names (the last, a CU start while a history write is pending, by the
+`history` case). Every known miss stands in
 [signoff/pending](signoff/pending). Figures come from the runs named;
 runs/README.rst lists every run.
 
@@ -58,14 +60,14 @@ runs/README.rst lists every run.
 | Lane cells, synthesized | 52,000 planned, 78,000 at most | 49,038 (46,687 logic cells) | L9 sign-off |
 | Engine's own cells, synthesized | 32,000 planned, 48,000 at most | 50,808 logic cells (missed) | `signoff --only size`, runs/top_cells.rst |
 | Top placed setup WNS | -48 ps at placement | -14.3 ps (100 um spine, density 0.45) | T12, runs/merge_engine/4_place_excerpt.txt |
-| Top routed and extracted, slow setup and fast hold | 0 | -308.4 ps and -139.0 ps without repair, 0 router markers, no overflow | T9, runs/top_route.rst |
-| Top after its tree, slow setup and fast hold | 0 | -46.3 ps (40 endpoints) and -28.5 ps (305) after repair, from -182.1 ps and -83.1 ps | T11, runs/top_second_pass.rst |
+| Top routed and extracted, slow setup and fast hold | 0 | -226.2 ps and -74.3 ps, second pass without repair after the tree, 0 router markers, no overflow (T9, first pass: -308.4 ps and -139.0 ps) | T12q, runs/top_spine.rst |
+| Top after its tree, slow setup and fast hold | 0 | T12 (100 um spine): -291.6 ps and -68.6 ps before repair, and setup repair stalled at -196.6 ps on clock gate enables; T11 (66 um spine): -46.3 ps (40 endpoints) and -28.5 ps (305) after repair, from -182.1 ps and -83.1 ps | T12, runs/top_spine.rst; T11, runs/top_second_pass.rst |
 | Scan chain length | 3,000 flops | 2,580 (lane), 2,574 (engine) | L4, T6 |
-| Scan shift, every chain | passes | passes on the placed netlists of both levels and the routed lane (L10) | `scripts/scan_shift.py` |
+| Scan shift, every chain | passes | passes on the routed netlists of both levels: the lane (L11, 5 chains, longest 2,580 flops) and the top with its lanes (T12q with L11, 29 chains, longest 2,588, the ring chain through six lanes) | `make scan-shift-lane`, `scripts/scan_shift.py` on T12q |
 | Four-state reset, no control output unknown | passes | passes, 843 checks, after a packed-array fix for an Icarus loop | `make four-state` |
-| SLVT share | 35% of cells | 0% (lane), 0.01% (top, placed) | `make slvt-share` |
+| SLVT share | 35% of cells | 0% (lane), 0.00% (top, 2 of 67,984 cells) | `make slvt-share TOP_DIR=build/t12q` |
 | Constraints, early sign-off | pass | both levels pass | `make ci`, commit 6c87f1f |
-| Flat timing, IR split | see doc/checks.rst | flat T9 with L10 (457,660 cells): -308.4 ps func slow setup, -139.0 ps func fast hold; IR split not yet run on the top | `make project-checks`, runs/top_route.rst |
+| Flat timing, IR split | see doc/checks.rst | flat T12q with L11 (459,317 cells): -226.2 ps func slow setup, -74.3 ps func fast hold, -59.1 ps shift fast hold; IR split: see signoff/pending | `make flat-timing TOP_DIR=build/t12q`, runs/top_spine.rst |
 
 ## Building
 
