@@ -347,3 +347,83 @@ parasitics and no repair after the tree:
 
 The routed layout is runs/merge_engine/route.png. ``make slvt-share
 TOP_DIR=build/t12q`` reads 2 SLVT cells of 67,984 (0.00%).
+
+Sign-off of T12q
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/merge_engine.toml -D top=build/t12q --only
+size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals
+-j 8``, with the lane's whole run of the rebuilt L11 (SIGNOFF PASS) as the
+lane's level. drc was left out, since at the top it takes about 2.5 hours
+(run T9), and so were the RTL checks that CI runs (bench, coverage,
+mutants) and gatesim. What the run had printed when this record was
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict on T12q
+     - Against T9
+   * - equiv, rtl
+     - pass (rtl: 2 of 33,939 compare points on 20,000 random cycles)
+     - both failed: the ring chain's order and merged register copies
+   * - lvs
+     - pass (7 of 7, 20 minutes)
+     -
+   * - structure, placement, grid, crossings, macros, power, parasitics,
+       corners
+     - pass
+     -
+   * - size
+     - open: 51,272 logic cells against 48,000 (listed)
+     - the same
+   * - electrical
+     - open: 4 pins over the 0.32 ns slew limit, all on the clock mux
+       ``_81361_`` (A1 1.483 ns and B 1.169 ns at the slow corner)
+     - 153 pins over, 2.215 ns worst
+   * - slack
+     - open: func slow setup -226.2 ps (1,387 endpoints), the worst on a
+       neighbour store gate enable; ``rst_core_out_n`` -30.9 ps; hold
+       -97.3 ps slow, -74.3 ps fast, shift hold -101.4 ps slow from
+       ``mc_mv_data[37]``
+     - -308.4 ps setup, -139.0 ps hold
+   * - ir
+     - VDD 1.04% (7.28 mV) against the top's 1.5% share; VSS and VDDA
+       not yet reported
+     - VSS 9.9% at the PLL
+
+The electrical fault is much reduced but not gone: the scan clock and the
+test mode still reach the clock mux's other inputs unbuffered, since
+repair_design leaves clock nets alone. ``make flat-timing
+TOP_DIR=build/t12q`` (T12q with six copies of L11, 459,317 cells) reads
+the same misses as the top: func slow setup -226.2 ps, func hold -97.3 ps
+slow and -74.3 ps fast, shift hold -64.9 ps slow and -59.1 ps fast, and
+641.1 ps of setup slack on the PLL's lock path. Its slow shift hold is
+36 ps better than the sign-off command's, whose worst is a port input
+(``mc_mv_data[37]``); the difference has not been looked into.
+
+Still to do on the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The gate enables: a register beside each neighbour store gate (a copy
+  of the winner's valid kept apart in synthesis), and for the tile gates
+  either an enable from registers near them or plain enabled flops, or
+  gates placed later on the tree. This is an RTL change after the freeze,
+  with T12's tree as its reason.
+* Hold: most misses end on scan inputs where a chain joins registers on
+  different gated branches. Stitching each chain through the registers
+  of one gate before moving on would remove most of them ahead of hold
+  repair.
+* The clock mux's scan clock and test mode inputs need buffers of their
+  own.
+* An ECO step on the routed database. A trial on a copy of the routed lane
+  (repair on extracted wires, new cells legalized with the rest locked,
+  changed nets unrouted) showed that the detailed router routes again
+  every net that still has guides, and the database keeps the guides of
+  the first route: with them left, it rerouted the whole lane and
+  crashed; with the kept nets' guides cleared it began with no violation
+  but reported over 600,000 from 30% of its first pass on, and was
+  stopped. Neither trial was committed.
+* A whole sign-off run of the routed second pass, drc included, once its
+  timing is repaired.

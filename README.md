@@ -31,9 +31,11 @@ spine of T11q had stopped. The tree's setup repair (run T12) stalls at
 -196.6 ps on the clock gate enables of the neighbour store and of the miss
 arbiter's tile table, which the spine's settings do not decide: those
 enables need a register beside their gates, or gates later on the tree.
-T12q, T12's tree routed without repair, has been through every check of
-the sign-off command but drc (see the record), and the T9 faults that it
-was routed to verify are gone.
+T12q, T12's tree routed without repair, was run through the sign-off
+command's logic, layout and timing checks, drc and gatesim left out:
+equiv, rtl and lvs pass where T9 failed, the slew misses fell from 153
+pins to 4 on the clock mux, and ir, clocks and routing had not reported
+when the record was written (runs/top_spine.rst).
 
 RTL freeze is declared at commit fabdc8e. The RTL under rtl/ has not
 changed since commit 462e64a, and the bench reaches every case that the
