@@ -356,8 +356,9 @@ size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,i
 -j 8``, with the lane's whole run of the rebuilt L11 (SIGNOFF PASS) as the
 lane's level. drc was left out, since at the top it takes about 2.5 hours
 (run T9), and so were the RTL checks that CI runs (bench, coverage,
-mutants) and gatesim. What the run had printed when this record was
-written:
+mutants) and gatesim. What the run had printed after 84 minutes, when
+this record was written (routing, ir on VSS and VDDA, levels and goals
+had not reported):
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +393,13 @@ written:
      - VDD 1.04% (7.28 mV) against the top's 1.5% share; VSS and VDDA
        not yet reported
      - VSS 9.9% at the PLL
+   * - clocks
+     - open: port skew alone, 18 of 422 port registers over, 51.5 ps
+       (``ref_req_tile[27]``, at most 47.6 ps); ring slew passes
+     - port skew 106.6 ps (167 over), ring slew 119.7 ps
+   * - sdc, constrained, exceptions
+     - pass
+     -
 
 The electrical fault is much reduced but not gone: the scan clock and the
 test mode still reach the clock mux's other inputs unbuffered, since

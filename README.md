@@ -34,8 +34,9 @@ enables need a register beside their gates, or gates later on the tree.
 T12q, T12's tree routed without repair, was run through the sign-off
 command's logic, layout and timing checks, drc and gatesim left out:
 equiv, rtl and lvs pass where T9 failed, the slew misses fell from 153
-pins to 4 on the clock mux, and ir, clocks and routing had not reported
-when the record was written (runs/top_spine.rst).
+pins to 4 on the clock mux, clocks fails on port skew alone (51.5 ps
+against 47.6), and routing and the ground's drop had not reported when
+the record was written (runs/top_spine.rst).
 
 RTL freeze is declared at commit fabdc8e. The RTL under rtl/ has not
 changed since commit 462e64a, and the bench reaches every case that the
