@@ -429,6 +429,7 @@ proc register_group {pin} {
 proc group_arrivals {} {
   set groups {}
   set leaves {}
+  set ::root_loads {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
       lassign [register_group $pin] group gate
@@ -437,9 +438,14 @@ proc group_arrivals {} {
       }
       set time [expr {[dict get $corners slow] * 1e12}]
       dict lappend groups $group $time
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      set iterm [sta::sta_to_db_pin $pin]
+      set driver [[$iterm getNet] getFirstOutput]
       if {$driver ne "NULL"} {
-        dict lappend leaves $group [list [[$driver getInst] getName] $time]
+        set leaf [[$driver getInst] getName]
+        dict lappend leaves $group [list $leaf $time]
+        if {[string match *_root $leaf]} {
+          dict lappend ::root_loads $leaf $iterm
+        }
       }
     }
   }
@@ -544,6 +550,93 @@ foreach clock {clk_core clk_ring} {
     detailed_placement
     estimate_parasitics -placement
   }
+}
+
+# Level every leaf to the common target. The group padding above moves
+# each group by its median, so a leaf that the levelling inside its group
+# left short stays early: on T15 a south register 48 ps ahead of the mean
+# captured a lane-list path at -65.7 ps, and the rst_core_out_n register,
+# alone on its group's root, stood 101 ps ahead. Registers on a group's
+# root take their buffers at their own pins. A leaf that comes late, deep
+# below a clock gate, moves up its local tree a level a round (T15's
+# latest register, 883.4 ps, came to 836.3 ps on its placement).
+set leaf_slack 20.0
+
+# Move a late leaf buffer up one level of its local tree, onto the net
+# that feeds its driver, where that driver is a buffer of the builder's
+proc pull_up {leaf} {
+  set inst [[ord::get_db_block] findInst $leaf]
+  if {![string match clkbuf_* $leaf]} {
+    return 0
+  }
+  set input [$inst findITerm A]
+  set parent [[$input getNet] getFirstOutput]
+  if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} {
+    return 0
+  }
+  set upper [[[$parent getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $upper
+  return 1
+}
+
+foreach clock {clk_core clk_ring} {
+  set late_leaves 0
+  for {set round 0} {$round < 3} {incr round} {
+    set lane_times {}
+    foreach lane $lanes {
+      lappend lane_times [arrival [$lane getName]/$clock $clock]
+    }
+    set target [expr {[mean $lane_times] + [lane_view_latency $clock]}]
+    lassign [group_arrivals] groups leaves
+    set moved 0
+    set late_leaves 0
+    dict for {group entries} $leaves {
+      if {![string match ${clock}_* $group]} {
+        continue
+      }
+      set by_leaf {}
+      foreach entry $entries {
+        dict lappend by_leaf {*}$entry
+      }
+      dict for {leaf times} $by_leaf {
+        set gap [expr {$target - [mean $times]}]
+        if {$gap < -$leaf_slack} {
+          incr late_leaves
+          incr moved [pull_up $leaf]
+          continue
+        }
+        set count [expr {int(round($gap / $pad_delay))}]
+        if {$gap < $leaf_slack || $count <= 0} {
+          continue
+        }
+        set inst [$block findInst $leaf]
+        if {[string match *_root $leaf]} {
+          delay_ahead [dict get $::root_loads $leaf] [clean_name $leaf]_loads_$round $count
+        } else {
+          set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+          if {$input eq "NULL"} {
+            continue
+          }
+          delay_ahead [list $input] [clean_name $leaf]_final_$round $count
+        }
+        incr moved $count
+      }
+    }
+    puts [format "cts: %s final levelling round %d, target %.1f ps, %d buffers added, %d leaves over %.0f ps late" \
+      $clock $round $target $moved $late_leaves $leaf_slack]
+    if {$moved == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+lassign [group_arrivals] groups leaves
+foreach group [lsort [dict keys $groups]] {
+  set sorted [lsort -real [dict get $groups $group]]
+  puts [format "cts: %s registers from %.1f to %.1f ps, median %.1f, after levelling" $group \
+    [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]]]
 }
 
 # Give the trunk its wire rule: the kit's next legal width on M6 and M7,

@@ -84,7 +84,9 @@ proc repair_top_timing {stage args} {
   set passes 1
   set least_gain 0
   set reroute 0
-  set setup_args {}
+  # Gate cloning stays off: on T15 it cloned a clock group's root buffer,
+  # which left the rst_core_out_n register 101 ps ahead of the mean.
+  set setup_args {-skip_gate_cloning}
   foreach {key value} $args {
     set name [string trimleft $key -]
     if {![info exists $name]} {
