@@ -1,0 +1,483 @@
+Integration notes
+=================
+
+``merge_engine`` is the merge and skip rate-distortion engine of a 4K60 VVC
+encoder. The SoC carries two copies, one for each pipeline. Each copy
+contains six instances of the hardened partition ``merge_lane`` and the PLL
+``core_pll`` (instance ``u_pll``), another team's block for which this
+repository writes the views (views/README.rst). The core runs at 1.05 GHz
+from that PLL. Function, clocking and budgets are specified in :doc:`plan`,
+and every port, register and reset in :doc:`interface`.
+
+The block is not signed off. The lane is (run L11), and the best routed top
+is run T14. Every figure below names the run that made it, and `What was
+run`_ says what is still missing.
+
+Outline
+-------
+
+The die is 534.816 x 516.510 um, with a core margin of 4.32 um on every
+side. The lanes are placed in two rows of three about a horizontal spine
+100.2 um tall (y 208.14 to 308.34 um). The south row is unmirrored and the
+north row is mirrored about the x axis, so every lane's pin edge faces the
+spine. The channels between lanes are 11.664 um wide. A west strip
+64.368 um wide holds the PLL in the south-west corner.
+
+.. list-table:: Macros as placed in run T14
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_pll``
+     - ``core_pll``, 40 x 48 um
+     - 4.320, 4.320
+     - R0
+   * - ``u_lane_0``, ``u_lane_1``, ``u_lane_2``
+     - ``merge_lane``
+     - 64.368, 221.616 and 378.864 at y 4.320
+     - R0
+   * - ``u_lane_3``, ``u_lane_4``, ``u_lane_5``
+     - ``merge_lane``
+     - 64.368, 221.616 and 378.864 at y 308.340
+     - MX
+
+The lane's outline is 145.584 x 203.818 um. In its own frame all 438
+signal pins lie on the north edge, on M3 and M5, and its VDD and VSS pins
+are its M6 straps. It blocks M1 to M6 and has a 1 um halo in the top. The
+engine routes its signals on M2 to M7 and crosses the lanes on M7 only.
+
+The PLL's 8 um cell keep-out reaches 3.68 um beyond the block's west and
+south edges, because the PLL is placed 4.32 um inside them. You must keep
+your own cells out of that strip, along the west edge below y 60.32 um and
+along the south edge west of x 52.32 um.
+
+.. list-table:: Pin sides of ``merge_engine`` (run T14)
+   :header-rows: 1
+
+   * - Edge
+     - Span (um)
+     - Layer
+     - Ports
+   * - North
+     - x 209.95 to 221.62, the channel between lanes 3 and 4
+     - M3
+     - ``ref_*``
+   * - West
+     - y 208.14 to 308.34, the spine
+     - M4
+     - ``mc_*``, ``scan_in`` and ``scan_out`` bits 7 to 4 and 19 to 16,
+       ``scan_in`` bits 11 to 8 and 23 to 20
+   * - East
+     - y 208.14 to 308.34, the spine
+     - M4
+     - ``md_*``, ``scan_out`` bits 11 to 8 and 23 to 20, ``scan_in`` and
+       ``scan_out`` bits 15 to 12 and 27 to 24
+   * - South
+     - x 52.32 to 64.37, between the PLL keep-out and lane 0
+     - M3, M5
+     - ``clk_ref``, ``clk_ring``, ``clk_scan``, ``clk_core_out``,
+       ``rst_core_n``, ``rst_ring_n``, ``rst_core_out_n``, ``test_mode``,
+       ``test_scan_enable``, ``ring_in_*``, ``ring_out_*``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``, ``scan_ring_in``, ``scan_ring_out``
+   * - Top face
+     - whole die
+     - M9
+     - ``VDD``, ``VSS``, ``VDDA`` (see `Power`_)
+
+The block's grid uses every layer up to M9, so you should route no signal
+across it. The order of the pins on each edge will be listed in
+:doc:`pins_merge_engine`, and that of the lane's pins in
+:doc:`pins_merge_lane`.
+
+Power
+-----
+
+Supplies and grid
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Supply
+     - Feeds
+     - Pins
+   * - ``VDD``
+     - core voltage (0.63 V at the slow corner)
+     - every standard cell, the lanes and their SRAMs
+     - M9 straps over the whole die
+   * - ``VSS``
+     - ground
+     - everything, the PLL included
+     - M9 straps over the whole die and over the PLL's east half
+   * - ``VDDA``
+     - core voltage, 4 mA
+     - the PLL alone
+     - two M9 straps over the PLL's west half
+
+Like ``VDD`` and ``VSS``, ``VDDA`` appears in the layout alone, as the
+block's M9 pins, and it feeds no cell but the PLL. You must join it to its
+own bumps and to nothing else.
+
+The grid (flow/pdn_top.tcl) has M1 and M2 rails, M5 and M6 straps, M7
+straps 0.544 um wide on a 10.8 um pitch joined to the lanes' M6 pins, and
+an M8 mesh 1.6 um wide on a 10 um pitch. On M9 each bump column has a pair
+of straps 1.6 um wide and 8 um apart. The VSS columns stand at x 36.32 um
+and every 50 um to the east of it, and each VDD column 25 um east of a VSS
+column. These M9 straps are the block's VDD and VSS pins. The VDDA pair
+stands at x 10.32 and 18.32 um over the PLL only, and reaches the PLL's
+four M8 VDDA pins. The first VSS column runs over the PLL's east half.
+With a third VSS strap over the PLL's centre its straps there reach the
+PLL's three M8 ground pins, so the PLL's return current goes straight up to
+the ground bump above it. The grid script now makes the column's two straps
+over the PLL VSS pins as well, which only the copy T14v has measured
+(`Power and IR drop figures`_).
+
+Bumps
+~~~~~
+
+The grid is designed for bumps 16 um wide on a 50 um pitch for each rail,
+in rows 25 um apart that alternate between VDD and VSS, with each VSS bump
+25 um from the nearest VDD bump in x. The floorplan step writes the bump
+centres to ``bumps.txt`` in the top's build folder (``build/merge_engine/``
+unless ``TOP_DIR`` names another), and the feed points that they make on
+the M9 straps to ``bump_sources.toml``, six for each bump. The tops of runs
+T14 and T15 have 110 VDD, 100 VSS and 2 VDDA bumps. Three of them stand
+over the PLL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Centre (um)
+     - Lands on
+   * - ``VDDA``
+     - 14.32, 16.32
+     - both VDDA straps
+   * - ``VDDA``
+     - 14.32, 40.32
+     - both VDDA straps
+   * - ``VSS``
+     - 36.32, 33.255
+     - the ground column's two straps over the PLL's east half
+
+No other bump stands over the PLL or its keep-out.
+
+Power and IR drop figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power on the testbench's workload
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Run
+     - Status
+   * - ``merge_lane``
+     - 32.4 mW
+     - L11, whole sign-off (runs/signoff.csv)
+     - signed off
+   * - ``merge_engine``, six lanes and the PLL included
+     - 208.8 mW at the typical corner
+     - T12q, whole sign-off (runs/top_spine.rst)
+     - not signed off, and an earlier top than T14
+   * - ``core_pll``
+     - 2.8 mW on VDDA
+     - none, the specified 4 mA at 0.7 V
+     - assumed
+
+The top's figure counts each lane at its own run's power and the PLL at
+2.8 mW. No top after T12q has recorded a power figure, so the final top's
+may differ. Both measured figures count each SRAM at an assumed power
+(2.5 mW a bank in the lane's sign-off configuration), so they are
+estimates.
+
+The specification allows 2% of static drop on VDD and on VDDA, shared as
+0.5% in the lane and 1.5% in the top, and ``VSS`` is held to the same
+shares.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Net
+     - Lane (L11 rebuilt)
+     - Top (T14v)
+     - Sum
+   * - ``VDD``
+     - 0.300%
+     - 0.586%
+     - 0.886%
+   * - ``VSS``
+     - 0.268%
+     - 0.850% (5.95 mV)
+     - 1.118%
+   * - ``VDDA``
+     - no net
+     - 0.414% (2.9 mV at the PLL)
+     - 0.414%
+
+T14v is a copy of T14's final database with the ground column's M9 straps
+over the PLL made VSS pins by a one-off script that runs the grid's new
+lines (runs/top_gates.rst). Without them T14 dropped 9.23% on VSS at the
+PLL. No top built by make with that grid has been measured yet, and T15
+was floorplanned before the change. The sign-off run feeds each net over
+its M9 pins along their whole length, not at the feed points of
+``bump_sources.toml``, so the drop from the bumps themselves has not been
+measured. The VDDA drop of the final routed top will be given in its run
+record (listed in runs/README.rst) and in the README's table of targets.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Use
+   * - ``clk_ref``
+     - input
+     - 100 MHz
+     - PLL reference
+   * - ``clk_core``
+     - none, made by ``u_pll``
+     - 1.05 GHz (952 ps)
+     - core domain of the engine and of every lane
+   * - ``clk_core_out``
+     - output
+     - as ``clk_core``
+     - clock for the north, west and east neighbours
+   * - ``clk_ring``
+     - input
+     - 100 MHz
+     - register ring, asynchronous to the core
+   * - ``clk_scan``
+     - input
+     - 100 MHz
+     - scan shift, in place of the PLL output while ``test_mode`` is 1
+
+The PLL multiplies ``clk_ref`` by 21 and divides it by 2 with the dividers'
+reset values. Its output passes a clock mux placed beside the PLL, which
+selects ``clk_scan`` while ``test_mode`` is 1, and becomes ``clk_core``. A
+trunk of LVT buffers carries it up the west strip and along the spine to
+three taps, one for each lane column. The 30 ps of setup uncertainty on
+``clk_core`` include 12 ps of PLL period jitter.
+
+The PLL's ``lock`` is asynchronous. The engine synchronizes it into
+``clk_ring``, where ``RING_STATUS[0]`` shows it, and into the core reset
+logic. Loss of lock resets the core domain at once.
+
+``clk_core_out`` is taken after the clock mux. Because ``clk_core`` is made
+inside the engine, you must clock the reference-frame cache, the
+motion-context block and mode decision from ``clk_core_out``, and your
+clock tree must deliver it to their registers at the mean arrival of
+``clk_core`` at the engine's port registers. The port budgets of
+:doc:`interface` (Port budgets) count from that arrival. It is not yet known
+for the final top. The mean over the port registers was 775.1 ps at the slow
+corner in T14's routed sign-off, and T15, the first top with the clock
+trunk, puts the median top register at 801.6 ps slow and 506.7 ps fast on
+placement parasitics. No run has measured the insertion delay from the PLL
+output to ``clk_core_out``. The final figures will be given in
+:doc:`budgets`.
+
+``clk_ring`` has a trunk of its own from its south pin to the lanes. The
+ring ports use 4 ns of its 10 ns period outside the block.
+
+In the shift mode ``test_mode`` and ``test_scan_enable`` are 1, and
+``clk_scan`` drives the core domain through the clock mux and leaves on
+``clk_core_out``. The PLL is then held in reset with its reset dividers,
+and the SRAM chip enables are held off. You may change ``test_mode`` only
+while ``rst_core_n`` and ``rst_ring_n`` are both low.
+
+Resets
+------
+
+Both reset inputs are active low and asserted asynchronously. To start the
+block:
+
+#. Hold ``rst_core_n`` and ``rst_ring_n`` low together for at least the
+   time in the table below, with ``clk_ring`` running. This resets the PLL
+   control registers, so the PLL is held in reset with dividers 2 and 21.
+   Set ``test_mode`` now if you are going to test.
+#. Release ``rst_ring_n``. The ring domain leaves reset four ``clk_ring``
+   cycles later, and ``ring_in_ready`` rises.
+#. Release ``rst_core_n``. The core domain stays in reset until the PLL
+   locks.
+#. For another ratio, write ``PLL_DIV`` (node 0, address 0x01) while
+   ``PLL_CTRL[0]`` is still 1. A divider write at any other time is
+   ignored. Then write 0 to ``PLL_CTRL`` (address 0x00).
+#. Read ``RING_STATUS`` (address 0x02) until bit 0 is 1. The core domain
+   is released 128 ``clk_core`` cycles after the later of ``rst_core_n``
+   high and lock, and ``rst_core_out_n`` rises. Until then a ring access to
+   a core register completes with status 1 and does nothing.
+#. Write the core registers whose values differ from their reset values,
+   then start traffic. The first transfer can be offered in the first cycle
+   after the reset ends.
+
+Every core reset (``rst_core_n`` alone, ``PLL_CTRL[0]`` set, or loss of
+lock) resets the core registers, so you must write them again after it.
+Through ``rst_core_n`` alone the ring domain and the PLL keep running.
+``rst_ring_n`` alone
+resets the ring nodes and loses any frame in them, while the PLL and the
+core keep running. Leaving test mode takes both resets, so the PLL must be
+started again afterwards.
+
+``rst_core_out_n`` is low whenever the core domain is in reset, for any
+cause. It falls at once when the core reset asserts and rises on a
+``clk_core`` edge, timed with the north budget.
+
+.. list-table:: Minimum reset lengths (:doc:`interface`, Resets)
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_core_n``
+     - 10 ns
+   * - ``rst_ring_n``
+     - 30 ns (3 ring cycles)
+   * - both together
+     - 30 ns, with ``clk_ring`` running
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Pins on
+   * - Engine core chains, four
+     - ``clk_scan``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - south edge
+   * - Lane core chains, four per lane (chain ``j`` of lane ``k`` on bit
+       ``4 + 4k + j``)
+     - ``clk_scan``
+     - ``scan_in[27:4]``, ``scan_out[27:4]``
+     - west and east edges at the spine
+   * - Ring chain, the engine then lanes 0 to 5
+     - ``clk_ring``
+     - ``scan_ring_in``, ``scan_ring_out``
+     - south edge
+
+No chain is longer than 3,000 flops. The lane's core chains hold 2,580
+flops each (L10, whose chains L11 keeps), and the engine's 2,587 to 2,588
+(T12). The scan shift simulation passed through all 29 chains of the routed
+T9 with L11 (runs/top_route.rst). The flow writes each chain's order, with
+every flop's polarity, to ``scan_chains.txt`` in each level's build
+folder.
+
+Outside the shift mode you must hold the scan ports still. They are timed
+there all the same, with 476 ps outside on bits 3 to 0 and 300 ps on the lanes'
+bits, which run to the lane pins with no register between. In the shift
+mode every scan port has 4 ns outside.
+
+The port registers and their internal copies (11 flops) and the reset
+synchronizers are not scanned, because the kit has no scan flop with an
+asynchronous input, so scan does not test them (:doc:`design_review`, D3).
+
+Register ring
+-------------
+
+The ring is an 8-bit valid and ready link on ``clk_ring``. It enters at
+``ring_in_*`` and leaves at ``ring_out_*``, and you close it through your
+own ring nodes. It passes the engine's node 0 and then lanes 0 to 5 as
+nodes 1 to 6. An access is a frame of four bytes (operation and node,
+address, data high, data low), and the addressed node sends a response
+frame in its place. A frame addressed to node 7 passes every node
+unchanged. Node 0 holds the PLL control and status and the picture
+settings, and each lane has four read-only counters. Frames, registers and
+status codes are specified in :doc:`interface` (Ring).
+
+Frame rule
+----------
+
+The two engines take alternate CTU rows. A 2160-line picture has 17 CTU
+rows, so in each frame one engine gets nine rows, the bottom row among
+them, and the other gets eight. You must swap the engines' row parity every
+frame, so that the engine that took the even rows of one frame takes the
+odd rows of the next. The CTU budget of 68,600 cycles then holds on average
+over two frames.
+
+.. list-table:: Frame time of one engine (run B3, ``make frame-time``)
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+   * - Slowest full CTU
+     - 67,171
+   * - Bottom CTU
+     - 63,804
+   * - Nine-row frame, 30 x (8 x 67,171 + 63,804)
+     - 18,035,160
+   * - Two frames with the parity swapped, per frame
+     - 17,078,100
+   * - Frame period, 1.05e9 / 60
+     - 17,500,000
+
+The nine-row frame ends up to 535,160 cycles (about 510 us) after its frame
+period, and the eight-row frame that follows makes the time up. You must
+therefore accept that engine's next frame starting up to that much late.
+The figures come from the testbench, whose reference cache returns each
+fill's first beat 20 to 60 cycles after the request, so they hold for a
+cache that answers as fast.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Result
+   * - Lane, whole sign-off
+     - L11
+     - SIGNOFF PASS, 27 checks
+   * - Top, whole sign-off
+     - T12q with L11
+     - SIGNOFF OPEN, 24 checks pass (drc, lvs and power among them), size,
+       ir, slack, clocks and electrical open
+   * - Best routed top, sign-off of size, slack, clocks, electrical, ir and
+       power
+     - T14
+     - setup -66.3 ps, port skew 101.1 ps, 14 pins over the slew limit at
+       the clock mux's line buffers, VSS 9.23% at the PLL
+   * - IR drop with the ground straps over the PLL as pins
+     - T14v
+     - VDD 0.586%, VSS 0.850%, VDDA 0.414%
+   * - Top with the clock trunk
+     - T15
+     - -100.8 ps slow setup at global route before repair there, not routed
+       in detail
+   * - Flat timing across both levels
+     - T12q with L11
+     - -226.2 ps func slow setup, -74.3 ps func fast hold, 641.1 ps of setup
+       slack on the PLL's lock path
+   * - Scan shift, every chain
+     - T9 with L11
+     - passes, 29 chains
+   * - Frame time
+     - B3
+     - 17,078,100 cycles a frame against 17,500,000
+
+No top with the clock trunk has been routed in detail or signed off, and
+the misses that remain are listed in signoff/pending. The VDDA drop and the
+PLL pin timing of the final routed top, the insertion delay to
+``clk_core_out``, an IR analysis fed at the bumps and flat timing after
+T12q have not been run. Of the PLL's signal pins only ``lock`` carries a
+timed path, bounded to one core period as a crossing. Its view has no check
+on the reset and divider pins, so no path ends there. The PLL pin timing of
+the final top will be given in its run record, and the port budgets in
+:doc:`budgets`.
+
+The SRAM model is typical-only, so paths through an SRAM carry a 10%
+derate, and the timing figures of the lane and of every level that contains
+it are estimates. The power and IR drop figures are estimates too, because
+they rest on the assumed SRAM power. The frame figures come from the RTL
+testbench and do not depend on either.
