@@ -429,7 +429,7 @@ proc register_group {pin} {
 proc group_arrivals {} {
   set groups {}
   set leaves {}
-  set ::root_loads {}
+  set ::leaf_loads {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
       lassign [register_group $pin] group gate
@@ -443,13 +443,35 @@ proc group_arrivals {} {
       if {$driver ne "NULL"} {
         set leaf [[$driver getInst] getName]
         dict lappend leaves $group [list $leaf $time]
-        if {[string match *_root $leaf]} {
-          dict lappend ::root_loads $leaf $iterm
-        }
+        dict lappend ::leaf_loads $leaf $iterm
       }
     }
   }
   return [list $groups $leaves]
+}
+
+# Delay the registers of one leaf by a chain of buffers: ahead of the
+# leaf where it drives registers alone, else at the registers' own pins.
+# A group root, or a buffer of the builder that drives registers and
+# further buffers, would otherwise move everything below it: T16's first
+# trees padded such a buffer and its leaves both, and their registers came
+# 180 ps late.
+proc delay_leaf {leaf name count} {
+  set loads [dict get $::leaf_loads $leaf]
+  set inputs 0
+  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  set inst [[ord::get_db_block] findInst $leaf]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  if {[string match *_root $leaf] || $inputs > [llength $loads] || $input eq "NULL"} {
+    delay_ahead $loads ${name}_loads $count
+  } else {
+    delay_ahead [list $input] $name $count
+  }
+  return $count
 }
 
 # Level the leaves of each group to its 90th percentile register. Given
@@ -473,16 +495,10 @@ for {set round 0} {$round < 2} {incr round} {
     }
     dict for {leaf times} $by_leaf {
       set count [expr {int(round(($target - [mean $times]) / 25.0))}]
-      set inst [$block findInst $leaf]
-      if {$count <= 0 || [string match *_root $leaf]} {
+      if {$count <= 0} {
         continue
       }
-      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-      if {$input eq "NULL"} {
-        continue
-      }
-      delay_ahead [list $input] [clean_name $leaf]_level_$round $count
-      incr moved $count
+      incr moved [delay_leaf $leaf [clean_name $leaf]_level_$round $count]
       incr delayed
     }
   }
@@ -563,7 +579,18 @@ foreach clock {clk_core clk_ring} {
 set leaf_slack 20.0
 
 # Move a late leaf buffer up one level of its local tree, onto the net
-# that feeds its driver, where that driver is a buffer of the builder's
+# that feeds its driver. Both that net's driver and the leaf's own must be
+# the builder's buffers, and the net must have room: on T16's first tree,
+# leaves moved onto a clock gate's own output (an ICGx1 then driving 17
+# buffers) came 350 ps late.
+proc is_tree_buffer {iterm} {
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set inst [$iterm getInst]
+  return [expr {[string match clkbuf_* [$inst getName]] && ![string match *_level_* [$inst getName]]
+    && ![string match *_final_* [$inst getName]] && [regexp {^BUFx(8|12)} [[$inst getMaster] getName]]}]
+}
 proc pull_up {leaf} {
   set inst [[ord::get_db_block] findInst $leaf]
   if {![string match clkbuf_* $leaf]} {
@@ -571,10 +598,13 @@ proc pull_up {leaf} {
   }
   set input [$inst findITerm A]
   set parent [[$input getNet] getFirstOutput]
-  if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} {
+  if {![is_tree_buffer $parent]} {
     return 0
   }
   set upper [[[$parent getInst] findITerm A] getNet]
+  if {![is_tree_buffer [$upper getFirstOutput]] || [llength [$upper getITerms]] > 9} {
+    return 0
+  }
   $input disconnect
   $input connect $upper
   return 1
@@ -610,17 +640,7 @@ foreach clock {clk_core clk_ring} {
         if {$gap < $leaf_slack || $count <= 0} {
           continue
         }
-        set inst [$block findInst $leaf]
-        if {[string match *_root $leaf]} {
-          delay_ahead [dict get $::root_loads $leaf] [clean_name $leaf]_loads_$round $count
-        } else {
-          set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-          if {$input eq "NULL"} {
-            continue
-          }
-          delay_ahead [list $input] [clean_name $leaf]_final_$round $count
-        }
-        incr moved $count
+        incr moved [delay_leaf $leaf [clean_name $leaf]_final_$round $count]
       }
     }
     puts [format "cts: %s final levelling round %d, target %.1f ps, %d buffers added, %d leaves over %.0f ps late" \

@@ -1,6 +1,6 @@
 # Merge engine top-level sign-off
 
-include = "signoff/merge_engine.limits.toml"
+include = ["signoff/merge_engine.limits.toml", "signoff/merge_engine.bumps.toml"]
 design = "design.json"
 patience = 4
 
