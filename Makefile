@@ -194,6 +194,7 @@ history-write:
 	$(PYTHON) scripts/history_write.py --build build/history_write
 
 -include flow/signoff.mk
+-include flow/views.mk
 
 # The whole sign-off: both levels to GDS with their views, the sign-off
 # command at each level, then the project's own checks. Every part runs,
@@ -213,33 +214,106 @@ signoff:
 	done; \
 	exit $$status
 
-# Checks of every landing
+# Checks of every landing, run as parts side by side. CI_THREADS is the
+# share of the machine that CI may take: each flow step takes THREADS, and
+# the two levels' sign-off runs of the bench split the rest.
 SIGNOFF := signoff run
 CI_DIR := build/ci
+CI_LOGS := $(CI_DIR)/logs
+CI_THREADS ?= 12
+CI_CORES := $(shell echo $$(( ($(CI_THREADS) - $(THREADS)) / 2 )))
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_PARTS := model history function-lane function-engine lane-gpl early-lane lane-place lane-check lane-views \
+  top-synth early-engine top-scan
 
-.PHONY: ci ci-function ci-model ci-history ci-early
-ci: ci-model ci-function ci-history ci-early lane-check
-	@echo "ci: done"
+# Run one part with its output in its own log, keep its time, and show the
+# end of the log when it fails
+define ci_part
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(1) started"
+	@start=$$(date +%s); \
+	{ $(2); } > $(CI_LOGS)/$(1).log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -ne 0 ]; then \
+	  echo "$(1) FAILED $$seconds s" >> $(CI_LOGS)/times.txt; \
+	  echo "ci: $(1) FAILED after $$seconds s, the end of $(CI_LOGS)/$(1).log:"; \
+	  tail -n 40 $(CI_LOGS)/$(1).log | sed 's/^/    /'; \
+	  exit 1; \
+	fi; \
+	echo "$(1) passed $$seconds s" >> $(CI_LOGS)/times.txt; \
+	echo "ci: $(1) passed in $$seconds s"
+endef
+
+# Run every part, each once its inputs are built, and go on past a failed
+# part so that all the others still report. Any failure fails CI.
+.PHONY: ci
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(words $(CI_PARTS)) parts in $(CI_THREADS) threads, logs in $(CI_LOGS)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) ci-model ci-history ci-function ci-early ci-lane-check; \
+	status=$$?; \
+	echo "ci: part times"; \
+	for part in $(CI_PARTS); do \
+	  grep -h "^$$part " $(CI_LOGS)/times.txt 2>/dev/null || echo "$$part not run, since a part before it failed"; \
+	done | sed 's/^/    /'; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	if [ $$status -ne 0 ]; then \
+	  echo "ci: FAILED"; \
+	  exit 1; \
+	fi; \
+	echo "ci: done"
+
+# Check the model and the pending history write
+.PHONY: ci-model ci-history
+ci-model:
+	$(call ci_part,model,OPENBLAS_NUM_THREADS=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py)
 
 ci-history:
-	@echo "== pending history write"
-	$(PYTHON) scripts/history_write.py --build $(CI_DIR)/history_write --jobs 4
+	$(call ci_part,history,$(PYTHON) scripts/history_write.py --build $(CI_DIR)/history_write --jobs 2)
 
-ci-model:
-	@echo "== model checks"
-	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+# Run the bench, coverage and mutants of both levels
+.PHONY: ci-function ci-function-lane ci-function-engine
+ci-function: ci-function-lane ci-function-engine
 
-ci-function:
-	@echo "== bench of merge_lane"
-	$(SIGNOFF) signoff/merge_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/merge_lane
-	@echo "== bench of merge_engine"
-	$(SIGNOFF) signoff/merge_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/merge_engine
+ci-function-lane:
+	$(call ci_part,function-lane,$(SIGNOFF) signoff/merge_lane.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/merge_lane)
 
-# The top starts from the placed lane's views here, since CI does not route.
-# Its floorplan, grid and scan swap run too, with the port regions.
-ci-early: $(LANE_DIR)/4_gpl.odb lane-views-placed
-	$(MAKE) top-scan TOP_LANE_VIEWS=$(LANE_PLACED_VIEWS)
-	@echo "== early checks of merge_lane on its placed database"
-	$(SIGNOFF) signoff/merge_lane.toml --early $(LANE_DIR)/4_gpl.odb --out $(CI_DIR)/merge_lane.early
-	@echo "== early checks of merge_engine on its synthesized netlist"
-	$(SIGNOFF) signoff/merge_engine.toml --early $(TOP_DIR)/1_synth.v -D lane_views=$(LANE_PLACED_VIEWS) --out $(CI_DIR)/merge_engine.early
+ci-function-engine:
+	$(call ci_part,function-engine,$(SIGNOFF) signoff/merge_engine.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/merge_engine)
+
+# Build the lane through placement and the placed lane's views. Each part
+# makes only its own stages, since the parts before it have built the rest.
+.PHONY: ci-lane-gpl ci-lane-place ci-lane-check ci-lane-views
+ci-lane-gpl:
+	$(call ci_part,lane-gpl,$(MAKE) --no-print-directory $(LANE_DIR)/4_gpl.odb)
+
+ci-lane-place: ci-lane-gpl
+	$(call ci_part,lane-place,$(MAKE) --no-print-directory $(LANE_DIR)/4_place.odb)
+
+ci-lane-check: ci-lane-place
+	$(call ci_part,lane-check,$(MAKE) --no-print-directory lane-check)
+
+ci-lane-views: ci-lane-place
+	$(call ci_part,lane-views,$(MAKE) --no-print-directory lane-views-placed)
+
+# Build the top on the placed lane's views, since CI does not route. Its
+# floorplan, grid and scan swap run too, with the port regions.
+.PHONY: ci-top-synth ci-top-scan
+ci-top-synth: ci-lane-views
+	$(call ci_part,top-synth,$(MAKE) --no-print-directory top-synth TOP_LANE_VIEWS=$(LANE_PLACED_VIEWS))
+
+ci-top-scan: ci-top-synth
+	$(call ci_part,top-scan,$(MAKE) --no-print-directory top-scan TOP_LANE_VIEWS=$(LANE_PLACED_VIEWS))
+
+# Run the early checks on the lane's placed database and the top's netlist
+.PHONY: ci-early ci-early-lane ci-early-engine
+ci-early: ci-early-lane ci-early-engine ci-top-scan
+
+ci-early-lane: ci-lane-gpl
+	$(call ci_part,early-lane,$(SIGNOFF) signoff/merge_lane.toml --early $(LANE_DIR)/4_gpl.odb -j 1 --out $(CI_DIR)/merge_lane.early)
+
+ci-early-engine: ci-top-synth
+	$(call ci_part,early-engine,$(SIGNOFF) signoff/merge_engine.toml --early $(TOP_DIR)/1_synth.v -D lane_views=$(LANE_PLACED_VIEWS) -j $(CI_CORES) --out $(CI_DIR)/merge_engine.early)
