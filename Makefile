@@ -196,19 +196,20 @@ history-write:
 -include flow/signoff.mk
 -include flow/views.mk
 
-# The whole sign-off: both levels to GDS with their views, the sign-off
-# command at each level, then the project's own checks. Every part runs,
-# and any miss fails the target at the end.
+# The whole sign-off: both levels to GDS with the lane's views and the
+# hand-off views, the sign-off command at each level, then the project's
+# own checks. Every part runs, and any miss fails the target at the end.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-gds lane-views
 	$(MAKE) top-gds
+	$(MAKE) views
 	@status=0; \
 	echo "== sign-off of merge_lane"; \
 	$(SIGNOFF) signoff/merge_lane.toml --out $(SIGNOFF_DIR)/merge_lane || status=1; \
 	echo "== sign-off of merge_engine"; \
 	$(SIGNOFF) signoff/merge_engine.toml --out $(SIGNOFF_DIR)/merge_engine || status=1; \
-	for check in scan-shift-lane scan-shift-top four-state history-loop history-write lane-check top-check project-checks; do \
+	for check in scan-shift-lane scan-shift-top four-state history-loop history-write lane-check top-check signoff-bumps-check pin-orders-check project-checks; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -515,7 +515,12 @@ from the group's root net and the output nets of its clock gates. It does
 not balance the gated branches against the ungated registers when it is
 given the nets, so every leaf buffer or clock gate whose registers come
 early is then given buffers ahead of it, up to the group's 90th percentile
-register.
+register. A last pass levels every leaf to the lanes' register arrival
+itself. A buffer that drives registers and further buffers, and a group
+root with registers of its own, take their buffers at those registers'
+pins, so that nothing below them moves. A leaf more than 20 ps late is
+moved up one level of its local tree where the net above is driven by one
+of the builder's BUFx8 or BUFx12 and has room for the load.
 
 The trunk's nets, about ten from the mux output to the taps, carry a
 non-default rule on M6 and M7 of 0.16 um width, the kit's next legal width

@@ -1,0 +1,145 @@
+Top closure (T16)
+=================
+
+T16 is the first top built from an empty folder with every change since
+T14: the port registers and their copies held in their regions through
+the scan swap and global placement (with the gates ahead of them), the
+ground straps over the PLL as VSS pins, the clock trunk with its levelled
+local trees, repair in both modes, and scan chains stitched by clock gate.
+It was built by ``make top-place TOP_DIR=build/t16`` from the routed lane's
+views (L11).
+
+Placement
+---------
+
+.. code-block:: text
+
+   report: 4_place setup WNS 0.4 ps TNS 0.0 ps, hold WNS 15.0 ps TNS 0.0 ps
+   report: 4_place utilization 71.0%, 83040 cells, SLVT 0.0%
+
+T15 placed at -15.0 ps, on ``ref_req_ready`` into the request valid's copy
+across the spine. With the copies and the gates before them in the north
+region, nothing misses at placement.
+
+The tree
+--------
+
+T15's tree levelled each group's leaves to the group's 90th percentile
+register and then moved every group by its median, which left a spread of
+700 to 883 ps at the slow corner. Two faults showed in the paths:
+
+* A buffer of the builder that drives registers and further buffers was
+  padded as a leaf, and each of its child leaves was padded again. Those
+  registers came up to 180 ps late (997.8 ps in T16's first tree, behind
+  seven pad buffers on ``clkbuf_3_7_0_clk_core_column_1_root_net_regs``
+  and six more on each leaf below it).
+* A register alone on a group's root was never padded. The
+  ``rst_core_out_n`` register stood 101 ps ahead of the mean in T15, and
+  setup repair then cloned the root buffer that drove it.
+
+The tree step now pads such a leaf at its registers' own pins, pads
+registers on a group root the same way, and ends with a pass that levels
+every leaf to the lanes' register arrival. Setup repair runs without gate
+cloning. A pass that also moved late leaves up their local tree was tried
+on T16's first tree and moved a gated tree's leaves onto the gate's own
+output, where an ICGx1 then drove 17 buffers and its registers came at
+1,168 ps; the pull-up is now limited to nets that a builder's BUFx8 or
+BUFx12 drives, with room for the load.
+
+Slow-corner arrivals of the top's registers after the tree (ps, placement
+parasitics, clock wires as M5), from the step's log. T15's tree 2 spread
+them from 700.3 to 883.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - T16 first tree (not kept)
+     - T16c
+   * - column 0
+     - 808.2 to 930.5
+     - 808.5 to 875.8
+   * - column 1
+     - 792.1 to 997.8
+     - 792.1 to 819.2
+   * - column 2
+     - 815.0 to 840.3
+     - 815.0 to 840.3
+   * - north
+     - 783.3 to 829.6
+     - 783.3 to 829.6
+   * - south
+     - 799.4 to 819.9
+     - 799.4 to 819.9
+   * - west
+     - 807.6 to 812.5
+     - 807.6 to 812.5
+
+Before repair, T16c reads -226.4 ps slow setup (577 endpoints, TNS
+-23,914 ps), -61.7 ps slow hold and -84.2 ps fast hold (390). T16's first
+tree read the same worst setup with TNS -40,008 ps, -168.6 ps slow hold
+and -111.4 ps fast hold.
+
+The worst setup before repair is the neighbour store's clock gate
+enables (``g_entry[35].u_gate.u_icg/ENA``, -226.4 ps): the enable is
+decoded from ``winner_valid`` and the record index, with no register
+beside the gate, and the gate's clock comes a gated tree's depth ahead of
+the registers. Setup repair takes these paths below -92 ps in its first
+80 iterations.
+
+Repair after the tree
+---------------------
+
+``make top-cts`` repairs setup in the func mode at a 20% share and then
+hold in both modes at both corners. T16d, the same tree repaired at a 5%
+share, followed T16c's worst slack iteration for iteration and was
+stopped when T16c ended.
+
+.. code-block:: text
+
+   report: 4_cts pass 1 gained 156.3 ps, 1341 hold buffers, 2876 s
+   report: 4_cts func slow setup WNS -69.6 ps TNS -8508.2 ps, 380 failing
+   report: 4_cts func slow hold WNS -58.8 ps TNS -764.8 ps, 53 failing
+   report: 4_cts func fast hold WNS -84.2 ps TNS -5019.6 ps, 136 failing
+   report: 4_cts shift fast hold WNS -100.7 ps TNS -280.7 ps, 3 failing
+   report: 4_cts utilization 71.2%, 88738 cells, 10405.5 um2, SLVT 0.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - T15 after repair
+     - T16c before repair
+     - T16c after repair
+   * - func slow setup WNS (failing)
+     - -71.1 (72)
+     - -226.4 (577)
+     - -69.6 (380)
+   * - func slow hold WNS (failing)
+     - -19.3 (75)
+     - -61.7 (249)
+     - -58.8 (53)
+   * - func fast hold WNS (failing)
+     - -64.8 (134)
+     - -84.2 (390)
+     - -84.2 (136)
+   * - shift fast hold WNS (failing)
+     - -61.0 (1)
+     - -101.1 (65)
+     - -100.7 (3)
+   * - hold buffers
+     - 1,061
+     -
+     - 1,341
+
+Setup repair stalls at -73.6 ps on
+``u_candidate_loop.u_lane_assign.match_q_n[2][5]``, which the temporal
+candidate's ``record_bi_pred`` (column 0, on a gated tree 36 ps after the
+target) reaches through 22 cells and across the column cut, to a register
+of the lane list (column 1, 34 ps before the target). The path is about
+900 ps of logic and wire at the slow corner, so no tree can close it; it
+needs a register stage or a shorter decode in the lane assignment. The
+hold misses that remain are the north fill inputs into their registers at
+the pins (``fill_offered``, ``fill_word``), whose data comes from the
+port with a zero minimum delay while their register's clock comes late by
+the derate on 800 ps of insertion, and which hold repair did not pad.
