@@ -650,6 +650,56 @@ is at the fast corner. DRC is the detailed router's marker count.
      - not routed
      - 88,221
      - :doc:`top_trunk`
+   * - T16 placed
+     - merge_engine
+     - placement from an empty folder with the port copies and their gates in the port regions and the ground straps over the PLL as VSS pins
+     - +0.4
+     - 0.0
+     - +15.0
+     - not routed
+     - not routed
+     - 83,040
+     - :doc:`top_closure`
+   * - T16 first tree
+     - merge_engine
+     - levelling to the lanes' register arrival with leaves pulled up the local trees; a mixed leaf padded twice (registers at up to 997.8 ps) and pulled-up leaves on an ICGx1 output (1,168 ps); before repair; not kept
+     - -226.4
+     - -40,008
+     - -111.4 (fast, 443 failing)
+     - not routed
+     - not routed
+     - not counted
+     - :doc:`top_closure`
+   * - T16c tree
+     - merge_engine
+     - mixed leaves and registers on group roots padded at the registers' pins, pull-up onto the builder's buffers only; top registers 783.3 to 875.8 ps; before repair
+     - -226.4
+     - -23,914
+     - -84.2 (fast, 390 failing)
+     - not routed
+     - not routed
+     - not counted
+     - :doc:`top_closure`
+   * - T16c after the tree
+     - merge_engine
+     - setup repair at a 20% share in the func mode, hold repair in both modes at both corners (1,341 hold buffers, 2,876 s); T16d, the same at 5%, followed it and was stopped
+     - -69.6
+     - -8,508
+     - -84.2 (fast, 136 failing; shift fast hold -100.7, 3)
+     - not routed
+     - not routed
+     - 88,738
+     - :doc:`top_closure`
+   * - T16c global route
+     - merge_engine
+     - global route of T16c, before its repair there; no overflow, 10.63% of the derated resources used, 9 minutes
+     - -110.2
+     - -29,145
+     - -93.5 (fast, 173 failing)
+     - 0
+     - not routed
+     - 88,738
+     - :doc:`top_closure`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

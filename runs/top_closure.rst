@@ -143,3 +143,85 @@ hold misses that remain are the north fill inputs into their registers at
 the pins (``fill_offered``, ``fill_word``), whose data comes from the
 port with a zero minimum delay while their register's clock comes late by
 the derate on 800 ps of insertion, and which hold repair did not pad.
+
+Global route
+------------
+
+T16c's global route has no overflow (10.63% of the derated resources, 9
+minutes) and reads -110.2 ps slow setup (839 endpoints) and -93.5 ps fast
+hold (173) before its repair there:
+
+.. code-block:: text
+
+   Total         14939405       1588473           10.63%             0 /  0 /  0
+   report: 5_1_grt_before_repair func slow setup WNS -110.2 ps TNS -29145.0 ps, 839 failing
+   report: 5_1_grt_before_repair func fast hold WNS -93.5 ps TNS -8642.5 ps, 173 failing
+
+Its setup repair at a 20% share took the worst slack to -29.2 ps in 3,180
+iterations (about 2 hours), with the worst endpoint moving between the
+merge list and the lane assignment, and was still in its first pass when
+it was stopped for time. T16e, the same step at a 2% share, had reached
+-52.7 ps in 1,200 iterations and was stopped too. Neither wrote a
+database. The repair's speed, about 20 iterations a minute on 88,738
+cells, makes a full pass longer than the rest of the flow to GDS.
+
+Route and finish (T16f)
+-----------------------
+
+T16f is T16c's tree taken through global route with no repair there
+(``SETUP_REPAIR=0 HOLD_REPAIR=0`` on the step's command), then detailed
+routing (0 violations after 6 stubborn-tile iterations, 39 minutes at 8
+threads) and the finish step, so that a routed top of this structure
+could be signed off. Its figures therefore carry none of the global
+route repair above.
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS -122.2 ps TNS -17183.8 ps, 593 failing
+   report: 6_final slow hold WNS -60.3 ps TNS -2251.2 ps, 131 failing
+   report: 6_final fast hold WNS -88.6 ps TNS -6940.1 ps, 136 failing
+   report: 6_final utilization 71.2%, 88757 cells, 10410.4 um2, SLVT 0.0%
+
+Flat timing of T16f with L11 (``make flat-timing TOP_DIR=build/t16f``,
+462,075 cells, 10 minutes a session):
+
+.. code-block:: text
+
+   flat timing: mode   corner    cells  setup WNS   setup TNS  fails  hold WNS   hold TNS  fails
+   flat timing: func   slow     462075     -122.2    -17263.6    597    -102.4    -8178.6    158
+   flat timing: func   fast     462075      128.5         0.0      0    -112.0   -10654.2    226
+   flat timing: shift  slow     462075      177.2         0.0      0    -105.6     -273.9      3
+   flat timing: shift  fast     462075      531.1         0.0      0    -108.8     -305.3      3
+   flat timing: func slow u_pll setup slack 589.4 ps, u_pll/lock to u_clock_reset.u_core_start.chain[1]$_DFF_PN0_/RESETN
+   flat timing: shift slow u_pll setup slack 612.1 ps, u_pll/lock to u_clock_reset.u_lock_sync.first_stage$_DFF_P_/D
+
+The worst fast hold is ``ref_fill_valid`` into ``fill_offered`` (-112.0
+ps), a north input into its register at the pin.
+
+Sign-off of T16f
+----------------
+
+These checks of ``signoff run signoff/merge_engine.toml -D
+top=build/t16f`` were run, each group with its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size
+     - pass, 53,133 synthesized cells, 50,394 logic cells
+   * - structure, crossings
+     - pass (7 and 9 items), the first run on a routed top with the port
+       registers of the RTL change after the freeze
+   * - placement, grid
+     - pass (4 and 9 items)
+   * - antenna
+     - N/A, the kit has no antenna rules
+   * - power
+     - pass (4 items)
+
+The timing group (slack, clocks, electrical and the constraint checks),
+ir, routing, macros, equiv, rtl, lvs and drc had not ended, or were not
+started, when the session's work was committed. They are the next run on
+T16f.
