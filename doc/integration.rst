@@ -9,8 +9,8 @@ repository writes the views (views/README.rst). The core runs at 1.05 GHz
 from that PLL. Function, clocking and budgets are specified in :doc:`plan`,
 and every port, register and reset in :doc:`interface`.
 
-The block is not signed off. The lane is (run L11), and the best routed top
-is run T14. Every figure below names the run that made it, and `What was
+The block is not signed off. The lane is (run L11), and the latest routed
+top is run T16f, the first with the clock trunk. Every figure below names the run that made it, and `What was
 run`_ says what is still missing.
 
 Outline
@@ -221,12 +221,12 @@ shares.
 T14v is a copy of T14's final database with the ground column's M9 straps
 over the PLL made VSS pins by a one-off script that runs the grid's new
 lines (runs/top_gates.rst). Without them T14 dropped 9.23% on VSS at the
-PLL. No top built by make with that grid has been measured yet, and T15
-was floorplanned before the change. The sign-off run feeds each net over
-its M9 pins along their whole length, not at the feed points of
-``bump_sources.toml``, so the drop from the bumps themselves has not been
-measured. The VDDA drop of the final routed top will be given in its run
-record (listed in runs/README.rst) and in the README's table of targets.
+PLL. T16 is the first top built by make with that grid. The top's sign-off
+now feeds each net at the bumps, six points a bump
+(signoff/merge_engine.bumps.toml, copied from the grid step's
+``bump_sources.toml``). Fed so, T14v drops 0.609% on VDD, 0.865% on VSS
+and 0.414% on VDDA (2.9 mV at the PLL). The drop of T16f, the latest
+routed top, had not been measured when this was written.
 
 Clocks
 ------
@@ -451,14 +451,15 @@ What was run
    * - IR drop with the ground straps over the PLL as pins
      - T14v
      - VDD 0.586%, VSS 0.850%, VDDA 0.414%
-   * - Top with the clock trunk
-     - T15
-     - -100.8 ps slow setup at global route before repair there, not routed
-       in detail
+   * - Top with the clock trunk, routed
+     - T16f
+     - -122.2 ps slow setup and -88.6 ps fast hold in its finish step,
+       0 router markers; size, structure, crossings, placement, grid and
+       power pass at sign-off
    * - Flat timing across both levels
-     - T12q with L11
-     - -226.2 ps func slow setup, -74.3 ps func fast hold, 641.1 ps of setup
-       slack on the PLL's lock path
+     - T16f with L11
+     - -122.2 ps func slow setup, -112.0 ps func fast hold, -108.8 ps
+       shift fast hold, 589.4 ps of setup slack on the PLL's lock path
    * - Scan shift, every chain
      - T9 with L11
      - passes, 29 chains
@@ -466,12 +467,11 @@ What was run
      - B3
      - 17,078,100 cycles a frame against 17,500,000
 
-No top with the clock trunk has been routed in detail or signed off, and
-the misses that remain are listed in signoff/pending. The VDDA drop and the
-PLL pin timing of the final routed top, the insertion delay to
-``clk_core_out``, an IR analysis fed at the bumps and flat timing after
-T12q have not been run. Of the PLL's signal pins only ``lock`` carries a
-timed path, bounded to one core period as a crossing. Its view has no check
+No top with the clock trunk has been signed off, and the misses that
+remain are listed in signoff/pending. The VDDA drop of T16f and the
+insertion delay to ``clk_core_out`` on a routed top with the trunk have not
+been measured. Of the PLL's signal pins only ``lock`` carries a timed path,
+bounded to one core period as a crossing. Its view has no check
 on the reset and divider pins, so no path ends there. The PLL pin timing of
 the final top will be given in its run record, and the port budgets in
 :doc:`budgets`.
