@@ -700,6 +700,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      - not routed
      - 88,738
      - :doc:`top_closure`
+   * - T16f
+     - merge_engine
+     - T16c's tree through global route without repair, detailed route (0 violations, 39 minutes at 8 threads) and finish; sign-off of size, structure, crossings, placement, grid, macros, power, ir (at the bumps: VDD 1.054%, VSS 1.235%, VDDA 0.414%), slack and electrical (15 slew pins)
+     - -122.2 (sign-off, func SS)
+     - -17,184
+     - -112.0 (sign-off, func FF; shift FF -117.0)
+     - 0
+     - 0
+     - 88,757
+     - :doc:`top_closure`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

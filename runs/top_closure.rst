@@ -214,14 +214,42 @@ top=build/t16f`` were run, each group with its own ``--out``:
    * - structure, crossings
      - pass (7 and 9 items), the first run on a routed top with the port
        registers of the RTL change after the freeze
-   * - placement, grid
-     - pass (4 and 9 items)
+   * - placement, grid, macros, corners, parasitics
+     - pass (4, 9, 11, 11 and 3 items)
    * - antenna
      - N/A, the kit has no antenna rules
    * - power
-     - pass (4 items)
+     - pass, 16.79 mW at the typical corner, of which 5.60 mW is the
+       macros' share from their Liberty
+   * - ir, fed at the bumps
+     - pass: VDD 1.054% (7.38 mV at ``clk_core_south_feed_0``), VSS
+       1.235% (8.65 mV in the north channel), VDDA 0.414% (2.9 mV at the
+       PLL), each against 1.5%
+   * - slack
+     - open: setup -122.2 ps func SS (593 endpoints,
+       ``u_merge_list.third_select[7]`` to ``u_lane_assign.match_q_n[4][0]``),
+       output setup -16.0 ps (``scan_out[2]``), hold -102.4 ps func SS and
+       -112.0 ps func FF, -117.0 ps shift FF, all on ``ref_fill_valid`` into
+       ``fill_offered`` (136 to 140 endpoints)
+   * - electrical
+     - open: 15 pins over the 0.32 ns slew limit at SS, the worst the
+       output port buffer ``output31505/A`` at 0.478 ns, since global route
+       ran without repair_design; the clock mux's line buffers of T14 are
+       gone
 
-The timing group (slack, clocks, electrical and the constraint checks),
-ir, routing, macros, equiv, rtl, lvs and drc had not ended, or were not
-started, when the session's work was committed. They are the next run on
-T16f.
+.. code-block:: text
+
+   OPEN  slack        34 of 42 items passed, 2012 s
+   fail setup/func/SS: -0.12219 ns (at least 0), u_candidate_loop.u_merge_list.third_select[7]$_DFF_P_/QN to u_candidate_loop.u_lane_assign.match_q_n[4][0]$_DFF_P_/D; 593 of 23215 endpoints miss
+   fail hold/func/FF: -0.11204 ns (at least 0), ref_fill_valid to fill_offered$_DFF_P_/D; 136 of 23213 endpoints miss
+   OPEN  electrical   7 of 13 items passed, 2008 s
+   fail slew/func/SS: 15 pins over; worst output31505/A 0.4779 ns (at most 0.32)
+   PASS  ir           3 of 3 items passed, 1890 s
+
+The power figure is far below T12q's 208.8 mW, which counted each lane at
+its own run's power. This run's note says that the lanes and the PLL count
+only what their Liberty states, so the top's power, and the IR drop that
+rests on it, are estimates that leave most of the lanes' power out. The
+clocks, sdc, constrained and exceptions checks had not ended, and routing,
+equiv, rtl, lvs and drc were not run, when the work was committed. They
+are the next runs on T16f.

@@ -29,8 +29,9 @@ figures. The top is not signed off. Its best routed database is
 T16f (runs/top_closure.rst), routed with 0 router markers from the levelled clock tree of T16c, whose open items stand in [signoff/pending](signoff/pending) with
 their best figures and causes:
 
-- Slack: T16f's finish step reads -122.2 ps slow setup and -88.6 ps fast hold. It went through global route without repair, because the repair there (T16c) took setup from -110.2 ps to -29.2 ps in two hours and had not ended. T14 read -66.3 ps setup at sign-off.
-- Port skew and slew: T14 missed port skew by 101.1 ps and the slew limit on the clock mux's line buffers, both with fixes in the flow since then. T16f's sign-off of these classes had not ended when this was written.
+- Slack: T16f's sign-off reads -122.2 ps setup (func SS) and -112.0 ps hold (func FF, `ref_fill_valid` into `fill_offered`). It went through global route without repair, because the repair there (T16c) took setup from -110.2 ps to -29.2 ps in two hours and had not ended. T14 read -66.3 ps setup at sign-off.
+- Slew: T16f has 15 pins over the 0.32 ns limit at SS, the worst an output port buffer at 0.478 ns, since its global route ran without repair. T14's misses on the clock mux's line buffers are gone.
+- Port skew: T14 missed it by 101.1 ps. T16f's sign-off of the clocks class had not ended when this was written.
 - Flat timing across both levels: T16f with L11 (462,075 cells) reads -122.2 ps func slow setup, -112.0 ps func fast hold and -108.8 ps shift fast hold. The PLL lock path has 589.4 ps of setup slack.
 
 Three attempts have been made on the top's timing since the clock trunk
@@ -69,9 +70,9 @@ scanned, since the kit has no scan flop with an asynchronous input
 | Top after its tree and repair, slow setup and fast hold | 0 | -69.6 ps and -84.2 ps | T16c, runs/top_closure.rst | 812f6b8 |
 | Top routed and extracted, slow setup and fast hold | 0 | -122.2 ps and -88.6 ps, 0 router markers, no repair at global route | T16f, runs/top_closure.rst | 812f6b8 |
 | Flat timing across both levels | 0 | func -122.2 ps setup, -102.4 ps slow and -112.0 ps fast hold; shift -108.8 ps fast hold; PLL lock +589.4 ps setup | `make flat-timing` on T16f with L11 | 812f6b8 |
-| Structure and crossings of the routed top | pass | pass, 7 and 9 items | `signoff --only structure,crossings` on T16f | 812f6b8 |
-| Static IR drop, top's share, fed at the bumps | 1.5% | VDD 0.609%, VSS 0.865%, VDDA 0.414% | `signoff --only ir` on T14v with signoff/merge_engine.bumps.toml | 812f6b8 |
-| Static IR drop, lane and top together | 2% | VDD 0.886%, VSS 1.118%, VDDA 0.414% (fed along the M9 pins) | `make ir-split`, L11 and T14v | 117e3b7 |
+| Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.054%, VSS 1.235%, VDDA 0.414% (2.9 mV at the PLL), on 16.79 mW that counts the lanes only by their Liberty, so an estimate | `signoff --only power,ir` on T16f | 812f6b8 |
+| Placement, grid, macros, size, structure, crossings of the routed top | pass | pass | `signoff --only ...` on T16f | 812f6b8 |
+| Static IR drop, lane and top together | 2% | VDD 1.354%, VSS 1.503%, VDDA 0.414% (L11 0.300% and 0.268% with T16f, sums by hand; `make ir-split` reads one sign-off folder of each level) | L11 and T16f | 812f6b8 |
 | Top whole sign-off | SIGNOFF PASS | not yet run on T16f; T12q gave SIGNOFF OPEN | T12q, runs/top_spine.rst | 47defe9 |
 | Scan chain length | 3,000 flops | 2,580 (lane), 2,590 (engine, T15) | L4, T15 | 5e27542 |
 | Scan shift, every chain | passes | passes on the routed lane (L11) and on T12q with L11 (29 chains) | `make scan-shift-lane`, T12q | 47defe9 |
