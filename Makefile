@@ -186,12 +186,16 @@ scan-shift-top: $(TOP_DIR)/$(SCAN_STAGE).odb $(LANE_DIR)/$(SCAN_STAGE).odb
 four-state:
 	$(PYTHON) scripts/four_state.py --build build/four_state
 
-.PHONY: history-loop history-write
+.PHONY: history-loop history-write multicycle
 history-loop:
 	$(PYTHON) scripts/history_loop.py --build build/history_loop
 
 history-write:
 	$(PYTHON) scripts/history_write.py --build build/history_write
+
+# The functional SDC's two-cycle paths, checked in every bench test
+multicycle:
+	$(PYTHON) scripts/multicycle_paths.py --build build/multicycle
 
 -include flow/signoff.mk
 -include flow/views.mk
@@ -210,7 +214,7 @@ signoff:
 	grep -qx passed $(SIGNOFF_DIR)/merge_lane.status || status=1; \
 	echo "== sign-off of merge_engine"; \
 	$(SIGNOFF) signoff/merge_engine.toml --out $(SIGNOFF_DIR)/merge_engine || status=1; \
-	for check in scan-shift-lane scan-shift-top four-state history-loop history-write lane-check top-check signoff-bumps-check pin-orders-check project-checks; do \
+	for check in scan-shift-lane scan-shift-top four-state history-loop history-write multicycle lane-check top-check signoff-bumps-check pin-orders-check project-checks; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -276,13 +280,14 @@ ci:
 	fi; \
 	echo "ci: done"
 
-# Check the model and the pending history write
+# Check the model, the pending history write and the multicycle paths
 .PHONY: ci-model ci-history
 ci-model:
 	$(call ci_part,model,OPENBLAS_NUM_THREADS=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py)
 
 ci-history:
-	$(call ci_part,history,$(PYTHON) scripts/history_write.py --build $(CI_DIR)/history_write --jobs 2)
+	$(call ci_part,history,$(PYTHON) scripts/history_write.py --build $(CI_DIR)/history_write --jobs 2 && \
+	  $(PYTHON) scripts/multicycle_paths.py --build $(CI_DIR)/multicycle --jobs 2)
 
 # Run the bench, coverage and mutants of both levels
 .PHONY: ci-function ci-function-lane ci-function-engine

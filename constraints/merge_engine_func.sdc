@@ -141,5 +141,30 @@ set_max_delay 952 -ignore_clock_latency -from $async_ports
 set_false_path -hold -from $async_ports
 
 # The PLL's reset and divider pins change only while the PLL is held in
-# reset, and its view has no check on them, so no path ends there and
-# none is constrained.
+# reset. Paths from the PLL control registers end there, but the PLL's
+# view has no setup or hold check on them, so they stay untimed.
+
+# Two-cycle paths in the candidate loop. Each launching register changes
+# only at an edge two or more core cycles before any capture that depends
+# on it; scripts/multicycle_paths.py checks this in every bench test
+# (tb/multicycle_tb.sv). The hold checks stay at the launch edge.
+#
+# third_select is written at the end of the list build's first cycle
+# (build_valid); match_q_n captures at the end of its third (list_valid).
+# A CU starts only while none is in flight, so no build_valid comes
+# between them.
+set list_launch [get_cells {u_candidate_loop.u_merge_list.third_select*}]
+set list_capture [get_cells {u_candidate_loop.u_lane_assign.match_q_n*}]
+set_multicycle_path 2 -setup -from $list_launch -to $list_capture
+set_multicycle_path 1 -hold -from $list_launch -to $list_capture
+
+# chosen_q and entry_q_n hold the lanes' candidates from the list's
+# assignment until the next list, and reach the history-follow registers
+# only through winner_motion, which those registers take only in the
+# winner_valid cycle. That cycle comes after every lane has taken its
+# candidate and given its cost, so no list or assignment is written at
+# the edge before it.
+set winner_launch [get_cells {u_candidate_loop.u_lane_assign.chosen_q* u_candidate_loop.u_lane_assign.entry_q_n*}]
+set winner_capture [get_cells {u_candidate_loop.u_merge_list.a1_same* u_candidate_loop.u_merge_list.b1_same* u_candidate_loop.u_merge_list.eligible*}]
+set_multicycle_path 2 -setup -from $winner_launch -to $winner_capture
+set_multicycle_path 1 -hold -from $winner_launch -to $winner_capture
