@@ -159,12 +159,21 @@ set_multicycle_path 2 -setup -from $list_launch -to $list_capture
 set_multicycle_path 1 -hold -from $list_launch -to $list_capture
 
 # chosen_q and entry_q_n hold the lanes' candidates from the list's
-# assignment until the next list, and reach the history-follow registers
-# only through winner_motion, which those registers take only in the
-# winner_valid cycle. That cycle comes after every lane has taken its
-# candidate and given its cost, so no list or assignment is written at
-# the edge before it.
+# assignment until the next list. Apart from the lane ports and the next
+# list's compares, they reach registers only through winner_motion: the
+# history-follow and prune flags of the list (directly and through the
+# neighbour store's bypass), the neighbour store's entries and held
+# neighbours, and the history tables' shift and entries. Each of these
+# selects winner_motion only in the winner_valid cycle, and the history
+# entries in the cycle after it. Those cycles come after every lane has
+# taken its candidate and given its cost, and the next assignment is at
+# least four cycles after the next CU's start, so no list or assignment
+# is written at the edge before either cycle.
 set winner_launch [get_cells {u_candidate_loop.u_lane_assign.chosen_q* u_candidate_loop.u_lane_assign.entry_q_n*}]
-set winner_capture [get_cells {u_candidate_loop.u_merge_list.a1_same* u_candidate_loop.u_merge_list.b1_same* u_candidate_loop.u_merge_list.eligible*}]
+set winner_capture [get_cells {u_candidate_loop.u_merge_list.a1_same* u_candidate_loop.u_merge_list.b1_same*
+  u_candidate_loop.u_merge_list.eligible* u_candidate_loop.u_merge_list.pruned*
+  u_candidate_loop.u_neighbour_store.g_entry*entry* u_candidate_loop.u_neighbour_store.g_held*motion*
+  u_candidate_loop.u_history_16.shift_q* u_candidate_loop.u_history_32.shift_q*
+  u_candidate_loop.u_history_16.g_entry*stored* u_candidate_loop.u_history_32.g_entry*stored*}]
 set_multicycle_path 2 -setup -from $winner_launch -to $winner_capture
 set_multicycle_path 1 -hold -from $winner_launch -to $winner_capture

@@ -7,10 +7,12 @@
 //   1. third_select to match_q_n: match_q_n captures at the end of each
 //      list_valid cycle, so third_select must hold its value from the
 //      cycle before.
-//   2. chosen_q and entry_q_n to a1_same, b1_same and eligible: these see
-//      the lanes' motion only through winner_motion, which counts only in
-//      a winner_valid cycle, so chosen_q and entry_q_n must hold their
-//      values from the cycle before.
+//   2. chosen_q and entry_q_n to the list's history-follow and prune
+//      flags, the neighbour store and the history tables: these see the
+//      lanes' motion only through winner_motion, which counts only in a
+//      winner_valid cycle and, for the history entries, the cycle after
+//      it, so chosen_q and entry_q_n must hold their values from the
+//      cycle before in both.
 // The probe compares each group's value in every such cycle with its
 // value one cycle earlier and counts the captures it checked.
 // +multicycle_selftest adds a third comparison that is known to change
@@ -26,6 +28,7 @@ module multicycle_tb;
   logic [419:0] entry_before;
   logic [35:0]  match_before;
   logic         list_before;
+  logic         winner_before;
   logic [15:0]  third_select_now;
   logic [35:0]  chosen_now;
   logic [419:0] entry_now;
@@ -42,6 +45,7 @@ module multicycle_tb;
     selftest_captures = 0;
     violations = 0;
     list_before = 1'b0;
+    winner_before = 1'b0;
     selftest = $test$plusargs("multicycle_selftest");
   end
 
@@ -58,6 +62,7 @@ module multicycle_tb;
   always @(posedge u_bench.dut.u_candidate_loop.clk) begin
     if (!u_bench.dut.u_candidate_loop.rst_n) begin
       list_before <= 1'b0;
+      winner_before <= 1'b0;
     end else begin
       if (u_bench.dut.u_candidate_loop.list_valid) begin
         list_captures++;
@@ -66,11 +71,12 @@ module multicycle_tb;
           $display("MULTICYCLE VIOLATION at %0t: third_select changed at the edge before a match_q_n capture", $time);
         end
       end
-      if (u_bench.dut.u_candidate_loop.winner_valid) begin
+      if (u_bench.dut.u_candidate_loop.winner_valid || winner_before) begin
         winner_captures++;
         if (chosen_now !== chosen_before || entry_now !== entry_before) begin
           violations++;
-          $display("MULTICYCLE VIOLATION at %0t: chosen_q or entry_q_n changed at the edge before a winner cycle", $time);
+          $display("MULTICYCLE VIOLATION at %0t: chosen_q or entry_q_n changed at the edge before a winner cycle or the cycle after it",
+                   $time);
         end
       end
       if (selftest && list_before) begin
@@ -81,6 +87,7 @@ module multicycle_tb;
         end
       end
       list_before <= u_bench.dut.u_candidate_loop.list_valid;
+      winner_before <= u_bench.dut.u_candidate_loop.winner_valid;
     end
     third_select_before <= third_select_now;
     chosen_before <= chosen_now;
