@@ -336,6 +336,48 @@ script. With the bypass of the pending write removed from a copy of
 failed the ``history`` run alone, at result 5 (merge index 2 received, 3
 expected).
 
+Multicycle paths
+----------------
+
+The functional SDC gives two groups of paths in the candidate loop two core
+cycles for setup, with the hold check left at the launch edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Why two cycles hold
+   * - ``u_merge_list.third_select``
+     - ``u_lane_assign.match_q_n``
+     - written at the end of the list build's first cycle, captured at the
+       end of its third; a CU starts only while none is in flight
+   * - ``u_lane_assign.chosen_q``, ``entry_q_n``
+     - the list's ``a1_same``, ``b1_same``, ``eligible`` and ``pruned``;
+       the neighbour store's entries and held neighbours; the history
+       tables' ``shift_q`` and entries
+     - reached only through ``winner_motion``, which these registers take
+       only in the winner cycle (the history entries in the cycle after
+       it), long after the lanes took their candidates
+
+``make multicycle`` (``scripts/multicycle_paths.py``) runs every bench test
+of ``design.json`` under the probe bench ``tb/multicycle_tb.sv``. In each
+cycle in which a capture depends on a launching register (``list_valid``
+for the first group; ``winner_valid`` and the cycle after it for the
+second), the probe compares the launching registers with their values a
+cycle earlier. The script fails on any change, on a failed bench run, on a
+run that gives no count or verdict, and when either group was never
+checked. A self-test run first adds a comparison that is known to change
+(``match_q_n`` in the cycle after ``list_valid``) and must fail; it flagged
+77 of 80 captures. On commit 377abda:
+
+.. code-block:: text
+
+   PASS: 339 list captures and 664 winner captures saw stable launch registers
+
+The check covers the bench's stimuli, not every input sequence: it is a
+bench assertion, not a proof.
+
 Frame time
 ----------
 

@@ -496,15 +496,23 @@ the taps lie within about 10 ps of each other.
 The lane pins lie at the middle of the lanes' spine edges. The spine is
 divided between the taps at the channel centres (x 215.8 and 373.0 um),
 and each tap drives the roots of the local trees of the engine's registers
-in its stretch. Three groups of registers have their own branches, balanced
-to the same target:
+in its stretch. The other groups of registers have their own branches,
+balanced to the same target:
 
 - the north port registers at the top of the channel between lanes 3 and 4,
-  from the nearest tap
-- the west strip's registers (motion input, clock and reset logic), from a
-  tap on the trunk in the west strip
-- the registers at the east end (result output and the ``md_`` ports), from
-  tap E
+  from the split point, with a branch buffer and a tap buffer over the same
+  157 um of wire as a column's, so that they keep the columns' mix of wire
+  and cell delay at every corner (fed from tap W over a further 157 um, they
+  stood 25 ps after the mean at the slow corner and 38 ps at the fast one)
+- the few registers in the south channel, from the split point in the same
+  way (190 um)
+- the west strip's registers (motion input, clock and reset logic), from
+  tap W over a further 115 um
+- the registers at the east end (result output and the ``md_`` ports) lie
+  in tap E's stretch and hang on it
+
+A group takes the split point's branch when its distance from the split
+differs from a column's 157 um by less than its distance from its tap.
 
 Every register of the engine is balanced to the lanes' register arrival,
 which is the arrival at a lane's ``clk_core`` pin plus the lane's own tree

@@ -300,8 +300,37 @@ proc build_trunk {clock root clock_pin start strip_x spine_y rule} {
     set root_x [um $tap_x]
     set root_y [um $spine_y]
 
-    # Take a group that lies away from its tap there on a branch of its own
-    if {abs([microns $mean_x] - $tap_x) + abs([microns $mean_y] - $spine_y) > 40.0} {
+    # Take a group that lies away from its tap there on a branch of its
+    # own. Where its path from the split is about as long as a column's
+    # (two wires of half each), the branch leaves the split as a column's
+    # does, with the same two buffers and the same wire, so that it keeps
+    # the columns' mix of wire and cell delay at every corner. A feed from
+    # a tap instead adds its wire to the column's, and wire delay does not
+    # scale with the corner as the cells' does: in T16f the north
+    # registers fed from tap 0 over 157 um stood 25 ps after the mean at
+    # the slow corner and 38 ps at the fast one.
+    set tap_distance [expr {abs([microns $mean_x] - $tap_x) + abs([microns $mean_y] - $spine_y)}]
+    set split_distance [expr {abs([microns $mean_x] - $split_x) + abs([microns $mean_y] - $spine_y)}]
+    if {$tap_distance > 40.0 && abs($split_distance - 2 * $half) < $tap_distance} {
+      set along [expr {$split_distance / 2}]
+      set leg [expr {abs([microns $mean_x] - $split_x)}]
+      if {$along <= $leg} {
+        set branch_x [expr {$split_x + ([microns $mean_x] > $split_x ? $along : -$along)}]
+        set branch_y $spine_y
+      } else {
+        set branch_x [microns $mean_x]
+        set branch_y [expr {$spine_y + ([microns $mean_y] > $spine_y ? 1 : -1) * ($along - $leg)}]
+      }
+      set branch [add_stage $split_net ${clock}_${group}_branch $::trunk_master [um $branch_x] [um $branch_y]]
+      set feed [add_stage $branch ${clock}_${group}_tap $::tap_master $mean_x $mean_y]
+      if {$rule} {
+        lappend ::trunk_nets $branch $feed
+      }
+      set root_x $mean_x
+      set root_y $mean_y
+      puts [format "cts: %s group %s fed from the split over %.1f um, its tap %.1f um away" \
+        $clock $group $split_distance $tap_distance]
+    } elseif {$tap_distance > 40.0} {
       set feed [lay_trunk $feed ${clock}_${group}_feed $::tap_master \
         [list [list $tap_x $spine_y] [list [microns $mean_x] $spine_y] [list [microns $mean_x] [microns $mean_y]]] \
         $::trunk_step 0]

@@ -127,6 +127,7 @@ fresh checkout reuses what `build/` already holds.
 | `make project-checks` | Flat timing across both levels, the IR drop split and the SLVT share (doc/checks.rst) |
 | `make scan-shift-lane`, `make scan-shift-top`, `make four-state` | The scan shift simulation through every chain and the four-state reset simulation (doc/checks.rst) |
 | `make history-loop`, `make history-write` | The history loop in cycles, and the count of CU starts that read a pending history write (doc/checks.rst) |
+| `make multicycle` | The functional SDC's two-cycle paths: their launching registers checked stable in every capture cycle of every bench test (doc/checks.rst) |
 | `python3 model/make_cases.py` | Regenerates the test cases under tests/cases/ |
 | `python3 scripts/design_files.py` | Regenerates the file lists of design.json and designs/merge_lane.json |
 
