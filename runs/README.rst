@@ -780,6 +780,46 @@ is at the fast corner. DRC is the detailed router's marker count.
      - not routed
      - 88,738
      - :doc:`release`
+   * - T16g signed off
+     - merge_engine
+     - T16g timed by the sign-off command with the two-cycle paths of the candidate loop (377abda's SDC), each group with its own --out; size, equiv, structure, rtl, crossings, placement, grid, macros, routing, power (211.1 mW), ir, corners, parasitics, sdc, constrained, exceptions and lvs pass; clocks open on one port register's skew; electrical open on 2 slew pins
+     - -70.7 (sign-off, func SS)
+     - -3,685
+     - -39.7 (sign-off, shift FF; func FF -34.8)
+     - 0
+     - 0
+     - 89,430
+     - :doc:`top_multicycle`
+   * - T16g flat
+     - merge_engine
+     - flat timing of T16g with L11 (377abda's SDC)
+     - -70.7 (func slow)
+     - -3,722
+     - -34.8 (func fast)
+     - 0
+     - 0
+     - 462,748 flat
+     - :doc:`top_multicycle`
+   * - T17 after the tree
+     - merge_engine
+     - T16's placement, the tree with the north and south core groups on branches of their own from the split point, c35af3e's two-cycle paths, repair bounded at 800 iterations (3,110 s, 1,724 hold buffers)
+     - -50.1
+     - -5,029
+     - -55.5 (fast, 135 failing; shift fast -54.5)
+     - not routed
+     - not routed
+     - 89,214
+     - :doc:`top_north_clock`
+   * - T18 tree
+     - merge_engine
+     - trial: T16's placement with the north port registers apart from the channel's other registers on a 305 um branch from the split; tree only, no repair; port registers within a few ps of T17's, the whole tree 29 ps later; not kept
+     - not repaired
+     - not repaired
+     - -92.8 (fast, before repair)
+     - not routed
+     - not routed
+     - not counted
+     - :doc:`top_north_clock`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.
