@@ -169,8 +169,13 @@ dict for {name iterms} $far {
 }
 puts "eco: $repeaters clock feed repeaters, $splits leaf splits for [dict size $far] nets over $clock_slew_limit ps"
 
-# Mend the data nets over the slew and load limits
-repair_design -slew_margin 10 -cap_margin 10
+# Mend the data nets over the slew and load limits. Every net is routed
+# again after this, so a net's slew here is that of its old route: in
+# T16g two long nets in the south-west corner (165 um to the
+# ring_out_data[4] port buffer, 238 um to a repeater) passed with 10% of
+# margin and came out of the new route at 366 and 405 ps, over the 320 ps
+# limit. The margin is therefore 25%.
+repair_design -slew_margin 25 -cap_margin 25
 
 repair_top_timing 5_3_eco -setup_tns $repair_tns -slvt $repair_slvt -hold_margin $hold_margin -hold_percent $hold_buffers \
   -setup_iterations $setup_iterations
