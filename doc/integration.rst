@@ -9,9 +9,11 @@ repository writes the views (views/README.rst). The core runs at 1.05 GHz
 from that PLL. Function, clocking and budgets are specified in :doc:`plan`,
 and every port, register and reset in :doc:`interface`.
 
-The block is not signed off. The lane is (run L11), and the latest routed
-top is run T16f, the first with the clock trunk. Every figure below names the run that made it, and `What was
-run`_ says what is still missing.
+The block is not signed off. The lane is (run L11). The best routed top
+with a sign-off is run T16g, T16f's routed database after the timing ECO,
+timed with the two-cycle paths of the candidate loop (runs/top_eco.rst,
+runs/top_multicycle.rst). Every figure below names the run that made it,
+and `What was run`_ says what is still missing.
 
 Outline
 -------
@@ -180,19 +182,19 @@ Power and IR drop figures
      - L11, whole sign-off (runs/signoff.csv)
      - signed off
    * - ``merge_engine``, six lanes and the PLL included
-     - 208.8 mW at the typical corner
-     - T12q, whole sign-off (runs/top_spine.rst)
-     - not signed off, and an earlier top than T14
+     - 211.1 mW at the typical corner
+     - T16g, sign-off of power and ir (runs/top_multicycle.rst)
+     - not signed off
    * - ``core_pll``
      - 2.8 mW on VDDA
      - none, the specified 4 mA at 0.7 V
      - assumed
 
-The top's figure counts each lane at its own run's power and the PLL at
-2.8 mW. No top after T12q has recorded a power figure, so the final top's
-may differ. Both measured figures count each SRAM at an assumed power
-(2.5 mW a bank in the lane's sign-off configuration), so they are
-estimates.
+The top's figure counts each lane at its own run's 32.37 mW and the PLL
+at 2.8 mW: the macros are 199.8 mW of it, the top's own cells 11.3 mW
+(6.9 mW of them clock). Both measured figures count each SRAM at an
+assumed power (2.5 mW a bank in the lane's sign-off configuration), so
+they are estimates.
 
 The specification allows 2% of static drop on VDD and on VDDA, shared as
 0.5% in the lane and 1.5% in the top, and ``VSS`` is held to the same
@@ -203,16 +205,16 @@ shares.
 
    * - Net
      - Lane (L11 rebuilt)
-     - Top (T14v)
+     - Top (T16g, at the bumps)
      - Sum
    * - ``VDD``
      - 0.300%
-     - 0.586%
-     - 0.886%
+     - 1.237% (8.66 mV at ``u_lane_4``)
+     - 1.537%
    * - ``VSS``
      - 0.268%
-     - 0.850% (5.95 mV)
-     - 1.118%
+     - 1.256% (8.79 mV by the north clock root)
+     - 1.523%
    * - ``VDDA``
      - no net
      - 0.414% (2.9 mV at the PLL)
@@ -224,9 +226,13 @@ lines (runs/top_gates.rst). Without them T14 dropped 9.23% on VSS at the
 PLL. T16 is the first top built by make with that grid. The top's sign-off
 now feeds each net at the bumps, six points a bump
 (signoff/merge_engine.bumps.toml, copied from the grid step's
-``bump_sources.toml``). Fed so, T14v drops 0.609% on VDD, 0.865% on VSS
-and 0.414% on VDDA (2.9 mV at the PLL). The drop of T16f, the latest
-routed top, had not been measured when this was written.
+``bump_sources.toml``). Fed so, T14v dropped 0.609% on VDD, 0.865% on VSS
+and 0.414% on VDDA. T16g's figures above come from its sign-off
+(``signoff run signoff/merge_engine.toml -D top=build/t16g --only
+power,ir``), with each lane at its own run's power, and stay within the
+top's 1.5% share. ``scripts/ir_split.py`` adds the lane's: every sum is
+within 2%. VDDA is fed by its two bumps over the PLL, and its drop is the
+PLL's assumed 4 mA over the straps from those bumps to the PLL's pins.
 
 Clocks
 ------
@@ -296,8 +302,8 @@ PLL pins
 --------
 
 The table lists every signal pin of ``u_pll`` as the flat timing of the
-routed top T16f with six copies of lane L11 saw it (``make flat-timing
-TOP_DIR=build/t16f FLAT_DIR=build/flat_pll_t16f``), with extracted
+routed top T16g with six copies of lane L11 saw it (``make flat-timing
+TOP_DIR=build/t16g FLAT_DIR=build/flat_t16g``), with extracted
 parasitics and 5% OCV. Each cell gives setup slack, then hold slack, in ps.
 Where a check has no slack, the cell gives the timer's reason instead, and
 a single entry stands for both checks. The run writes each pin's line for
@@ -305,7 +311,7 @@ every mode and corner to ``pll_pins.txt`` in its output folder, with the
 start and end of the worst path, and it stops if a pin fits none of these
 reasons.
 
-.. list-table:: PLL pins in the flat timing of T16f with L11
+.. list-table:: PLL pins in the flat timing of T16g with L11
    :header-rows: 1
 
    * - Pin
@@ -319,10 +325,10 @@ reasons.
      - from port ``clk_ref``, launches ``lock``
      - ``clk_ref``, 10 ns, by ``create_clock`` on the
        port, then as ``lock``
-     - 589.4 / false path
-     - 741.5 / false path
-     - 612.1 / false path
-     - 752.1 / false path
+     - 584.2 / false path
+     - 738.0 / false path
+     - 606.6 / false path
+     - 748.6 / false path
    * - ``reset``
      - from ``u_pll_control.reset_bit``
      - none, no check in the view
@@ -420,10 +426,10 @@ reasons.
        the reset of ``u_clock_reset.u_core_start``
      - ``set_max_delay 952`` and ``set_false_path
        -hold``, both from ``clk_ref``
-     - 589.4 / false path
-     - 741.5 / false path
-     - 612.1 / false path
-     - 752.1 / false path
+     - 584.2 / false path
+     - 738.0 / false path
+     - 606.6 / false path
+     - 748.6 / false path
 
 The figures rest on the PLL's abstract views, whose 120 ps lock delay is an
 assumed figure, so they are estimates. In the functional mode the worst
@@ -431,9 +437,9 @@ assumed figure, so they are estimates. In the functional mode the worst
 synchronizer, on ``clk_core``. In the shift mode
 ``test_mode`` blocks that path, and the worst path ends at the first stage
 of the lock synchronizer on ``clk_ring``. Both are crossings, so no hold
-check applies at any PLL pin. ``ref_clk`` gets its reference 20.5 ps after
-the port's edge at the slow corner and 11.5 ps at the fast corner, with a
-slew of 46.8 and 29.2 ps against the 80 ps that its view allows.
+check applies at any PLL pin. ``ref_clk`` gets its reference 19.7 ps after
+the port's edge at the slow corner and 11.0 ps at the fast corner, with a
+slew of 44.9 and 27.8 ps against the 80 ps that its view allows.
 
 The reset and divider pins are driven from the PLL control registers on
 ``clk_ring``. The timer sees each as an endpoint without a check, because
@@ -609,11 +615,18 @@ What was run
      - -122.2 ps slow setup and -88.6 ps fast hold in its finish step,
        0 router markers; size, structure, crossings, placement, grid and
        power pass at sign-off
+   * - Best routed top, every sign-off check but drc in groups
+     - T16g (the ECO on T16f), with the two-cycle paths
+     - setup -70.7 ps func SS, hold -34.8 ps func FF and -39.7 ps shift FF,
+       port skew 82.7 ps on one register, 2 pins over the slew limit;
+       size, equiv, structure, rtl, crossings, placement, grid, macros,
+       routing, power, ir, corners, parasitics, sdc, constrained,
+       exceptions and lvs pass
    * - Flat timing across both levels
-     - T16f with L11
-     - -122.2 ps func slow setup, -112.0 ps func fast hold, -108.8 ps
+     - T16g with L11
+     - -70.7 ps func slow setup, -34.8 ps func fast hold, -32.8 ps
        shift fast hold, every PLL pin timed or given its reason (`PLL
-       pins`_), 589.4 ps of setup slack on the lock path
+       pins`_), 584.2 ps of setup slack on the lock path
    * - Scan shift, every chain
      - T9 with L11
      - passes, 29 chains
@@ -622,11 +635,9 @@ What was run
      - 17,078,100 cycles a frame against 17,500,000
 
 No top with the clock trunk has been signed off, and the misses that
-remain are listed in signoff/pending. The VDDA drop of T16f and the
-insertion delay to ``clk_core_out`` on a routed top with the trunk have not
-been measured. The PLL pins of T16f are given in `PLL pins`_, and those of
-the final top will be given in its run record, with the port budgets in
-:doc:`budgets`.
+remain are listed in signoff/pending. The PLL pins and the VDDA drop above
+are T16g's; a later routed top will give its own in its run record, with
+the port budgets in :doc:`budgets`.
 
 The SRAM model is typical-only, so paths through an SRAM carry a 10%
 derate, and the timing figures of the lane and of every level that contains
