@@ -280,14 +280,14 @@ logic. Loss of lock resets the core domain at once.
 inside the engine, you must clock the reference-frame cache, the
 motion-context block and mode decision from ``clk_core_out``, and your
 clock tree must deliver it to their registers at the mean arrival of
-``clk_core`` at the engine's port registers. The port budgets of
-:doc:`interface` (Port budgets) count from that arrival. It is not yet known
-for the final top. The mean over the port registers was 775.1 ps at the slow
-corner in T14's routed sign-off, and T15, the first top with the clock
-trunk, puts the median top register at 801.6 ps slow and 506.7 ps fast on
-placement parasitics. No run has measured the insertion delay from the PLL
-output to ``clk_core_out``. The final figures will be given in
-:doc:`budgets`.
+``clk_core`` at the engine's registers. The port budgets of
+:doc:`interface` (Port budgets) count from that arrival. In T16g's views
+(:doc:`budgets`, Core clock at the top) the mean arrival is 772.3 ps at the
+slow corner, 596.7 ps at the typical and 494.7 ps at the fast one, and
+``clk_core_out`` leaves 89.2 to 101.9 ps after the PLL output at the slow
+corner, so your tree from ``clk_core_out`` must add about 677 ps at the
+slow corner (445 ps at the fast one). A later routed top will move these
+figures by some tens of ps.
 
 ``clk_ring`` has a trunk of its own from its south pin to the lanes. The
 ring ports use 4 ns of its 10 ns period outside the block.

@@ -72,6 +72,23 @@ proc get_pins {patterns} {
   return [lmap pattern $patterns {string cat pin: $pattern}]
 }
 
+proc get_cells {patterns} {
+  return [lmap pattern $patterns {string cat cell: $pattern}]
+}
+
+# A multicycle path between registers leaves every port budget as it is.
+# One that starts or ends at a port would change its budget, which this
+# table does not model, so it stops the table.
+proc set_multicycle_path {args} {
+  foreach end {-from -to -through} {
+    foreach object [flatten [option $args $end]] {
+      if {[string match port:* $object]} {
+        error "set_multicycle_path at [string range $object 5 end] changes a port budget"
+      }
+    }
+  }
+}
+
 proc get_lib_cells {patterns} {
   return [lmap pattern $patterns {string cat cell: $pattern}]
 }
