@@ -820,6 +820,46 @@ is at the fast corner. DRC is the detailed router's marker count.
      - not routed
      - not counted
      - :doc:`top_north_clock`
+   * - T17 global route
+     - merge_engine
+     - T17's global route with setup repair bounded at 150 iterations (TOP_SETUP_ITERATIONS=150 on the command line) and 224 hold buffers, then detailed route
+     - -51.1
+     - -5,532
+     - -29.4 (fast, 134 failing)
+     - 0
+     - 0
+     - 89,477
+     - :doc:`top_north_clock`
+   * - T17r
+     - merge_engine
+     - T17's routed database finished without the ECO, timed by the sign-off command (slack, electrical)
+     - -56.2 (sign-off, func SS)
+     - -2,001
+     - -33.1 (sign-off, func FF; shift FF -38.0)
+     - 0
+     - 0
+     - 89,477
+     - :doc:`top_north_clock`
+   * - Second release run, lane
+     - merge_lane
+     - make signoff from a clean checkout of 6a30773 (8df361f pulled in before the top began): the lane to its views in 5,332 s of steps, then its whole sign-off (SIGNOFF PASS, 28 checks)
+     - +7.1 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - as L11
+     - :doc:`release`
+   * - Second release run, top after the tree
+     - merge_engine
+     - the same run's top from synthesis (placed at +0.2 ps), its tree and setup repair bounded at 800 iterations; hold repair running when recorded
+     - -89.1 (before hold repair)
+     - -10,138
+     - -92.4 (fast, before hold repair)
+     - not routed
+     - not routed
+     - not counted
+     - :doc:`release`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

@@ -55,3 +55,32 @@ iterations after the tree:
 The run was in global route's repair (-63.8 ps after 853 iterations) when this was written. Its detailed
 route, ECO, finish, the top's sign-off, the views and the project checks
 had not run, so the release has no verdict at the top yet.
+
+Second release run (6a30773)
+----------------------------
+
+The first run was stopped at the end of its session, and the design
+changed after it (the two-cycle paths and the split-point branches of the
+tree), so ``make signoff`` was started again in a new clean checkout of
+6a30773 with an empty build/, at 16:01 on the machine's clock. One later
+commit, 8df361f (the ECO's slew margin), was pulled into the checkout
+while its lane was being built, before the top's build began; the lane's
+inputs are the same in both commits.
+
+The lane came out as L11 again and passed its whole sign-off beside the
+top's build:
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its steps took 5,332 s to the views (global route 2,184 s and detailed
+route 1,700 s of them, beside other runs on the machine).
+
+The top, built from synthesis on the new SDC: the placement reads +0.2 ps
+slow setup, and after its tree the setup repair reached -89.1 ps slow
+setup (393 failing), against T17's -50.5 ps from T16's placement with the
+same tree. Its hold repair was running when this was written. Its global
+route, detailed route, ECO, finish, sign-off, views and the project checks
+had not run, so the release has no verdict at the top yet, and no tag is
+set.

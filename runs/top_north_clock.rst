@@ -110,3 +110,90 @@ about 1.6 and wire is 1. Each buffer that mends 14 ps of hold at FF costs
 8 ps of uncertainty and 25 ps of hold) needs more setup than the 620 ps
 budget leaves. T16g's ECO showed it: ``ref_fill_data`` setup went to
 -70.7 ps while ``ref_req_ready`` hold still missed by 34.8 ps.
+
+T17 routed
+----------
+
+T17's global route ran with its setup repair bounded at 150 iterations
+(``TOP_SETUP_ITERATIONS=150`` on make's command line: at the default 800,
+110 iterations had taken 15 minutes) and reached -51.1 ps slow setup and
+-29.4 ps fast hold, with 224 hold buffers (the stage's share). Detailed
+routing ended with 0 markers:
+
+.. code-block:: text
+
+   report: 5_1_grt slow setup WNS -51.1 ps TNS -5532.2 ps, 369 failing
+   report: 5_1_grt fast hold WNS -29.4 ps TNS -1006.7 ps, 134 failing
+   report: 5_2_route router markers 0
+
+T17r is that routed database finished without the ECO (``TOP_ECO=0``),
+to be read on its own:
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS -56.2 ps TNS -2070.6 ps, 124 failing
+   report: 6_final slow hold WNS 16.8 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast hold WNS -31.8 ps TNS -1584.3 ps, 136 failing
+   report: 6_final utilization 71.3%, 89477 cells, 10469.7 um2, SLVT 0.0%
+
+On the extracted wires the trunk's rule shows: the mean register arrival
+fell from 767.3 to 724.7 ps at SS (469.4 ps at FF), and the north port
+registers now stand before the mean at SS and after it at FF by about
+12 ps each way, a swing of 24 ps where T16f's was 13 ps late to 38 ps late:
+
+.. code-block:: text
+
+   u_request_valid_port  slow -12.5  fast +11.8
+   fill_offered          slow -13.2  fast +11.1
+   fill_word[73]         slow  +8.4  fast +11.3
+   ref_req_tile[0]       slow +26.2  fast +22.5
+
+T17r at sign-off (``signoff run signoff/merge_engine.toml -D
+top=build/t17r --only slack,electrical -j 1``, 377abda's SDC):
+
+.. list-table:: Routed tops at sign-off (ps)
+   :header-rows: 1
+
+   * - Figure
+     - T16g (with the ECO)
+     - T17r (no ECO)
+   * - func SS setup WNS (endpoints, TNS)
+     - -70.7 (200, -3,685)
+     - -56.2 (108, -2,001)
+   * - func FF hold WNS (endpoints)
+     - -34.8 (124)
+     - -33.1 (136)
+   * - shift FF hold WNS
+     - -39.7
+     - -38.0
+   * - output setup
+     - -3.3 (scan_out[3])
+     - passes (+3.1, ref_req_tile[41])
+   * - pins over the slew limit at SS
+     - 2
+     - 11 (no repair_design since global route)
+
+T17r's worst setup path is a one-cycle path of the candidate loop,
+``u_history_16.g_entry[1].stored[12]`` into ``u_lane_assign.match_q_n``;
+its worst hold is ``ref_req_ready`` into ``u_request_valid_port`` as before.
+
+T17's ECO
+---------
+
+The ECO stage on T17's routed database (``make build/t17/5_3_eco.odb``,
+8df361f's script with 25% slew margin) found no clock feed over 30 ps of
+wire, split 11 leaf nets, and in one pass of 2,264 s took setup from
+-56.2 ps to +0.1 ps on the extracted wires, with 20 hold buffers; the north
+inputs' hold stayed, as repair would not trade their setup:
+
+.. code-block:: text
+
+   eco: 0 clock feed repeaters, 14 leaf splits for 11 nets over 50 ps
+   report: 5_3_eco_before_repair func slow setup WNS -56.2 ps TNS -2206.1 ps, 121 failing
+   report: 5_3_eco_pass1 func slow setup WNS 0.1 ps TNS 0.0 ps, 0 failing
+   report: 5_3_eco_pass1 func slow hold WNS 12.2 ps TNS 0.0 ps, 0 failing
+   report: 5_3_eco_pass1 func fast hold WNS -34.6 ps TNS -2060.3 ps, 136 failing
+   report: 5_3_eco_pass1 shift fast hold WNS -34.6 ps TNS -102.5 ps, 3 failing
+
+These figures come before the ECO's new route of every net, which took
+54 ps of setup back in T16g. The new route was still running when this was written, so the finished T17 has no figures here.

@@ -8,7 +8,7 @@ each, 24 in all), and sends the least merge cost and the least skip cost to
 mode decision. The core clock comes from `core_pll`, another team's PLL,
 delivered here as a black box whose views this repository writes.
 
-![Routed merge_engine, run T16](runs/merge_engine/route.png)
+![Routed merge_engine, run T16g](runs/merge_engine/route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, throughput,
 clocks, floorplan and budgets) with [doc/interface.rst](doc/interface.rst)
@@ -29,38 +29,40 @@ figures. A whole sign-off run of the rebuilt L11 passed again at commit
 687ceb4 (29 checks, 32.4 mW).
 
 The top is not signed off. Its best routed database with a sign-off is
-T16f (runs/top_closure.rst), routed with 0 router markers from the levelled
-clock tree of T16c. Its open items stand in [signoff/pending](signoff/pending)
-with their best figures and causes:
+T16g, T16f's routed database after the timing ECO (runs/top_eco.rst),
+routed with 0 router markers and timed with the two-cycle paths of the
+candidate loop (runs/top_multicycle.rst). Every check but drc has been run
+on it, in groups: size, equiv, structure, rtl, crossings, placement, grid,
+macros, routing, power, ir, corners, parasitics, sdc, constrained,
+exceptions and lvs pass. Its open items stand in
+[signoff/pending](signoff/pending) with their best figures and causes:
 
-- Setup: -122.2 ps (func SS). The misses are the candidate loop, three register stages in a row (the merge list's selects to the lane assignment's matches, the matches to the chosen lanes, the chosen lanes back to the merge list's history compares) whose slacks add up to about -258 ps, so no clock skew or repair closes them. The loop needs a register stage or a shorter decode in the RTL, which has not been made.
-- Hold: -112.0 ps (func FF) on the north inputs. The north registers' clock crosses 56 ps of feed wire, which is the same at both corners, so they stand 38 ps after the mean arrival at FF and 25 ps after it at SS, and the inputs' zero minimum delay leaves no window for hold buffers.
-- Clocks: port skew misses at FF by one register (58.8 ps against 47.6 ps), and 24 clock pins exceed 60 ps of slew at TT on leaf nets that the tree builder stretched over up to 180 um.
-- Slew: 15 data pins over the 0.32 ns limit at SS, since its global route ran without repair.
-- Flat timing across both levels: T16f with L11 reads the same as the top (-122.2 ps setup, -112.0 ps hold). Every PLL pin is listed in doc/integration.rst; the lock path has 589.4 ps of setup slack.
+- Setup: -70.7 ps (func SS, 200 endpoints) on the north fill inputs, whose hold buffers from the ECO cost 37 ps each at SS for 14 ps at FF. The candidate loop's two-cycle stages are exceptions now, each with its reason and a bench check (`make multicycle`); its one-cycle paths still miss by up to 59.2 ps. T17r, below, reads -56.2 ps.
+- Hold: -34.8 ps (func FF) and -39.7 ps (shift FF) on `ref_req_ready` into `u_request_valid_port`, an asynchronous-reset port register with 25 ps of hold at FF. The north inputs have no window between setup at SS and hold at FF: their registers stand late at FF against the mean where they meet it at SS, and every hold buffer costs 2.6 times at SS what it gives at FF (runs/top_north_clock.rst).
+- Clocks: port skew misses by one register, `u_core_out` (`rst_core_out_n`), 82.7 ps after the mean at FF against 47.6 ps. Clock slew passes.
+- Slew: 2 pins over the 0.32 ns limit, on nets that the ECO's new route made longer than their old one (the ECO's margin is now 25%).
+- Flat timing across both levels: T16g with L11 reads the same as the top (-70.7 ps setup, -34.8 ps hold). Every PLL pin is listed in doc/integration.rst; the lock path has 584.2 ps of setup slack.
 
-Four attempts have been made on the top's timing since the clock trunk
-(T14, T15, T16 and the ECO T16g, runs/top_gates.rst, runs/top_trunk.rst,
-runs/top_closure.rst and runs/top_eco.rst). The ECO stage on the routed
-database (flow/eco_top.tcl, now a default stage of make) repeats long clock
-feeds, splits stretched clock leaves, mends slews, and repairs setup and
-hold on the extracted wires before routing every net again. Its first run
-on T16f was killed by the out-of-memory killer in detailed routing, and its
-second was stopped for a wrong clock wire estimate. The third, T16g, is
-routed with 0 router markers and reads -101.7 ps of slow setup (256
-failing, TNS -5,260 ps against T16f's -17,184 ps) and -39.8 ps of fast
-hold (a north input) in the flow's extracted figures after the finish.
-No sign-off of T16g has been run, so T16f stays the best top with one.
+Five attempts have been made on the top's timing since the clock trunk
+(T14, T15, T16, the ECO T16g and T17, runs/top_gates.rst,
+runs/top_trunk.rst, runs/top_closure.rst, runs/top_eco.rst and
+runs/top_north_clock.rst). T17 gives the north and south register groups
+branches of their own from the trunk's split point, like a column's, and
+after its tree reads -50.1 ps slow setup and -55.5 ps fast hold (T16c:
+-69.6 and -84.2 ps). Routed with 0 router markers and finished without
+the ECO (T17r), it reads -56.2 ps setup (108 endpoints, one-cycle paths of
+the candidate loop) and -33.1 ps func FF hold at sign-off, the best routed
+setup so far. Its ECO took setup to +0.1 ps on the extracted wires before
+routing every net again; its new route was still running when this was written, so T17's final figures are not recorded.
 
 Release 1.0 has not been made. `make signoff` was started from a clean
-checkout of d4c0168 with an empty build/, with the ECO script's later
-fixes (889bdb4, 2932cdc) pulled into it before its top reached that stage.
-Its lane came out as L11 to the ps and passed its whole sign-off again
-(SIGNOFF PASS, 28 checks, the lock check not applicable in that checkout),
-and its top repeated T16c's tree and reached -76.8 ps of slow setup after
-800 iterations of repair (T16c: -69.6 ps, unbounded). It was at global
-route when this was written, and takes longer than one working session. No
-tag is set.
+checkout of 6a30773 with an empty build/ (/var/cache, outside the
+repository), with the ECO's slew margin (8df361f) pulled in before its top
+began; the lane's inputs are the same in both. Its lane came out as L11
+again and passed its whole sign-off (SIGNOFF PASS, 28 checks); its top was
+in the repair after its tree (-89.1 ps slow setup before hold repair) when
+this was written, and takes longer than one working session
+(runs/release.rst). No tag is set.
 
 The RTL was frozen at commit fabdc8e. Two changes have followed it, each
 with a run's report as its reason: clock gate enables from registers
@@ -80,6 +82,7 @@ scanned, since the kit has no scan flop with an asynchronous input
 | CTU cycles, slowest full CTU | 68,600 | 67,171 | B3, runs/bench_ctu_cycles.rst | f7440d5 |
 | Frame time, two frames with the row parity swapped | 17.5 million cycles a frame | 17,078,100 (the nine-row frame alone: 18,035,160) | `make frame-time` on B3 | f7440d5 |
 | History loop | 10 cycles | 9 | `make history-loop` | b458635 |
+| Two-cycle paths of the functional SDC | launch registers stable in every capture | 339 list and 664 winner captures, no change | `make multicycle` | 377abda |
 | Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps at sign-off, 0 router markers | L11, runs/lane_signoff.rst | ad8ed7e |
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, power 32.4 mW; again on the rebuilt L11, 29 checks | L11 | ad8ed7e, 687ceb4 |
 | Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L11 | ad8ed7e |
@@ -87,19 +90,19 @@ scanned, since the kit has no scan flop with an asynchronous input
 | Top placed setup WNS | -48 ps at placement | +0.4 ps | T16, runs/top_closure.rst | 812f6b8 |
 | Top after its tree and repair, slow setup and fast hold | 0 | -69.6 ps and -84.2 ps | T16c, runs/top_closure.rst | 812f6b8 |
 | Top routed and extracted, slow setup and fast hold | 0 | -122.2 ps and -88.6 ps, 0 router markers, no repair at global route | T16f, runs/top_closure.rst | 812f6b8 |
-| Top after the routed-database ECO, slow setup and fast hold | 0 | -101.7 ps and -39.8 ps (flow figures, extracted), 0 router markers | T16g, runs/top_eco.rst | 2932cdc |
-| Flat timing across both levels | 0 | func -122.2 ps setup, -102.4 ps slow and -112.0 ps fast hold; shift -108.8 ps fast hold; PLL lock +589.4 ps setup | `make flat-timing` on T16f with L11 | 812f6b8 |
-| Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.054%, VSS 1.235%, VDDA 0.414% (2.9 mV at the PLL), on 16.79 mW that counts the lanes only by their Liberty, so an estimate | `signoff --only power,ir` on T16f | 812f6b8 |
-| Placement, grid, macros, size, structure, crossings of the routed top | pass | pass | `signoff --only ...` on T16f | 812f6b8 |
-| Static IR drop, lane and top together | 2% | VDD 1.354%, VSS 1.503%, VDDA 0.414% (L11 0.300% and 0.268% with T16f, sums by hand; `make ir-split` reads one sign-off folder of each level) | L11 and T16f | 812f6b8 |
-| Top whole sign-off | SIGNOFF PASS | not yet run on T16f, whose groups were run apart (open: slack, clocks, electrical); T12q gave SIGNOFF OPEN | T12q, runs/top_spine.rst | 47defe9 |
-| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | 58.8 ps at FF (1 of 422); 119 ps (24 pins) | `signoff --only clocks` on T16f | 687ceb4 |
-| PLL pins in flat timing | every pin listed | 15 pins; lock +589.4 ps setup (func slow), hold a false path; the rest untimed with reasons | `make flat-timing` on T16f with L11, runs/top_pll_pins.rst | 45d296c |
+| Top after the routed-database ECO, slow setup and fast hold | 0 | -70.7 ps and -34.8 ps at sign-off with the two-cycle paths (shift FF hold -39.7 ps), 0 router markers | T16g, runs/top_eco.rst, runs/top_multicycle.rst | 377abda |
+| Flat timing across both levels | 0 | func -70.7 ps setup, -1.7 ps slow and -34.8 ps fast hold; shift -32.8 ps fast hold; PLL lock +584.2 ps setup | `make flat-timing` on T16g with L11 | 377abda |
+| Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.237%, VSS 1.256%, VDDA 0.414% (2.9 mV at the PLL), on 211.1 mW with each lane at its own run's 32.37 mW; an estimate, since the SRAM power is assumed | `signoff --only power,ir` on T16g | 377abda |
+| Size, equiv, structure, rtl, crossings, placement, grid, macros, routing, corners, parasitics, sdc, constrained, exceptions, lvs of the routed top | pass | pass | `signoff --only ...` on T16g, runs/top_multicycle.rst | 377abda |
+| Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.523%, VDDA 0.414% (`scripts/ir_split.py` on L11's and T16g's sign-off folders) | L11 and T16g | 377abda |
+| Top whole sign-off | SIGNOFF PASS | not run in one piece on T16g, whose groups were run apart (open: slack, clocks, electrical; drc not finished); T12q gave SIGNOFF OPEN | T16g; T12q, runs/top_spine.rst | 377abda |
+| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | 82.7 ps at FF (1 of 422, `u_core_out`); clock slew passes | `signoff --only clocks` on T16g | 377abda |
+| PLL pins in flat timing | every pin listed | 15 pins; lock +584.2 ps setup (func slow), hold a false path; the rest untimed with reasons | `make flat-timing` on T16g with L11, doc/integration.rst | 377abda |
 | Scan chain length | 3,000 flops | 2,580 (lane), 2,590 (engine, T15) | L4, T15 | 5e27542 |
 | Scan shift, every chain | passes | passes on the routed lane (L11) and on T12q with L11 (29 chains) | `make scan-shift-lane`, T12q | 47defe9 |
 | Four-state reset | passes | passes, 843 checks | `make four-state` | 5832722 |
 | SLVT share | 35% of cells | 0% at both levels | `make slvt-share` | 47defe9 (T12q, L11) |
-| CI | 20 minutes, every check | 1,541 s on a loaded machine at 8 threads; 3,140 s at 6 threads beside two flow runs | clean clone, empty HOME | 0f172a1, 889bdb4 |
+| CI | 20 minutes, every check | 1,541 s on a loaded machine at 8 threads; 2,939 s at 6 threads beside three flow runs and two sign-off runs, the engine's bench, coverage and mutants the longest part | clean clone, empty HOME | 0f172a1, 6a30773 |
 
 ## Building
 
