@@ -88,8 +88,8 @@ scanned, since the kit has no scan flop with an asynchronous input
 | Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L11 | ad8ed7e |
 | Cells, synthesized | lane 52,000 planned; engine's own 52,000 planned; 78,000 at most each | lane 49,038; engine 51,272 logic cells | L9, T14 | 117e3b7 |
 | Top placed setup WNS | -48 ps at placement | +0.4 ps | T16, runs/top_closure.rst | 812f6b8 |
-| Top after its tree and repair, slow setup and fast hold | 0 | -69.6 ps and -84.2 ps | T16c, runs/top_closure.rst | 812f6b8 |
-| Top routed and extracted, slow setup and fast hold | 0 | -122.2 ps and -88.6 ps, 0 router markers, no repair at global route | T16f, runs/top_closure.rst | 812f6b8 |
+| Top after its tree and repair, slow setup and fast hold | 0 | -50.1 ps and -55.5 ps | T17, runs/top_north_clock.rst | 6a30773 |
+| Top routed and extracted, slow setup and fast hold | 0 | -56.2 ps and -33.1 ps at sign-off (shift FF hold -38.0 ps), 0 router markers, no ECO | T17r, runs/top_north_clock.rst | 8df361f |
 | Top after the routed-database ECO, slow setup and fast hold | 0 | -70.7 ps and -34.8 ps at sign-off with the two-cycle paths (shift FF hold -39.7 ps), 0 router markers | T16g, runs/top_eco.rst, runs/top_multicycle.rst | 377abda |
 | Flat timing across both levels | 0 | func -70.7 ps setup, -1.7 ps slow and -34.8 ps fast hold; shift -32.8 ps fast hold; PLL lock +584.2 ps setup | `make flat-timing` on T16g with L11 | 377abda |
 | Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.237%, VSS 1.256%, VDDA 0.414% (2.9 mV at the PLL), on 211.1 mW with each lane at its own run's 32.37 mW; an estimate, since the SRAM power is assumed | `signoff --only power,ir` on T16g | 377abda |
