@@ -196,4 +196,11 @@ inputs' hold stayed, as repair would not trade their setup:
    report: 5_3_eco_pass1 shift fast hold WNS -34.6 ps TNS -102.5 ps, 3 failing
 
 These figures come before the ECO's new route of every net, which took
-54 ps of setup back in T16g. The new route was still running when this was written, so the finished T17 has no figures here.
+54 ps of setup back in T16g. The new route of every net ended clean:
+
+.. code-block:: text
+
+   report: 5_3_eco router markers 0
+
+Its finish (extraction and the final report) was running when this was
+written, so T17 after the ECO has no extracted or sign-off figures here.

@@ -53,7 +53,7 @@ after its tree reads -50.1 ps slow setup and -55.5 ps fast hold (T16c:
 the ECO (T17r), it reads -56.2 ps setup (108 endpoints, one-cycle paths of
 the candidate loop) and -33.1 ps func FF hold at sign-off, the best routed
 setup so far. Its ECO took setup to +0.1 ps on the extracted wires before
-routing every net again; its new route was still running when this was written, so T17's final figures are not recorded.
+routing every net again; its new route of every net ended with 0 router markers, and its finish was running when this was written, so T17's extracted figures after the ECO are not recorded.
 
 Release 1.0 has not been made. `make signoff` was started from a clean
 checkout of 6a30773 with an empty build/ (/var/cache, outside the
