@@ -26,9 +26,13 @@ TOP_PLACE_DENSITY ?= 0.45
 # it left 800 fast-corner misses after the tree (run T13). Setup repair
 # after the tree works on TOP_SETUP_TNS percent of the failing endpoints.
 TOP_SETUP_TNS ?= 20
-# Setup repair after the tree and at global route stops after this many
-# iterations, and the ECO after its own ECO_SETUP_ITERATIONS.
+# Setup repair after the tree stops after TOP_SETUP_ITERATIONS iterations,
+# at global route after TOP_GRT_SETUP_ITERATIONS, and in the ECO after its
+# own ECO_SETUP_ITERATIONS. At global route, T17 reached -51.1 ps after 150
+# iterations in about 40 minutes and routed to the best setup at sign-off
+# (T17r); 800 took about two hours there.
 TOP_SETUP_ITERATIONS ?= 800
+TOP_GRT_SETUP_ITERATIONS ?= 150
 TOP_ENV := \
   DESIGN=merge_engine \
   BUILD_DIR=$(TOP_DIR) \
@@ -127,7 +131,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts_tree.odb flow/cts_top_repair.tcl flow/cor
 # as the repair settings did in T12, whose first tree went without
 # repair.
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_REPAIR_FILES)
-	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) $(OPENROAD) flow/global_route.tcl,5_1_grt)
+	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) TOP_SETUP_ITERATIONS=$(TOP_GRT_SETUP_ITERATIONS) $(OPENROAD) flow/global_route.tcl,5_1_grt)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/detail_route.tcl $(TOP_COMMON)
 	$(call step,$(TOP_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl,5_2_route)
