@@ -1,13 +1,52 @@
 Project checks
 ==============
 
-The sign-off command does not trace scan chains and does not start a
-simulation from unknown registers, so two scripts of the project cover them.
-Both are Icarus Verilog runs, and both fail when they cannot run: a missing
-tool, netlist, model, constraint or port stops them with ``FAIL``, never with
-a pass. ``make scan-shift-lane``, ``make scan-shift-top`` and ``make
-four-state`` run them, and ``SCAN_STAGE=4_place`` shifts through the placed
-netlists instead of the routed ones.
+The project's own checks cover what the sign-off command does not judge. Each
+fails when it cannot run: a missing tool, netlist, model, report section or
+constraint stops it with ``FAIL``, never with a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - What it judges
+     - Tool
+   * - Scan shift
+     - ``make scan-shift-lane``, ``make scan-shift-top``
+     - every chain traced and shifted at gate level
+     - Icarus Verilog
+   * - Four-state reset
+     - ``make four-state``
+     - control outputs known after reset from unknown registers
+     - Icarus Verilog
+   * - Flat timing
+     - ``make flat-timing``
+     - the routed top with its six routed lanes, every mode at SS and FF
+     - OpenSTA
+   * - IR drop split
+     - ``make ir-split``
+     - each level's static drop against its share and their sum
+     - report reader
+   * - SLVT share
+     - ``make slvt-share``
+     - SLVT cells of each level's final database
+     - OpenROAD
+   * - Pending history write
+     - ``make history-write``
+     - CU starts that read a pending history write
+     - Verilator
+   * - Multicycle paths
+     - ``make multicycle``
+     - launch registers steady in each two-cycle capture
+     - Verilator
+   * - Frame time
+     - ``make frame-time``
+     - a pipeline's frame time from the bench's CTU figures
+     - report reader
+
+``SCAN_STAGE=4_place`` shifts through the placed netlists instead of the
+routed ones.
 
 Scan shift
 ----------

@@ -102,7 +102,7 @@ scanned, since the kit has no scan flop with an asynchronous input
 | Scan shift, every chain | passes | passes on the routed lane (L11) and on T12q with L11 (29 chains) | `make scan-shift-lane`, T12q | 47defe9 |
 | Four-state reset | passes | passes, 843 checks | `make four-state` | 5832722 |
 | SLVT share | 35% of cells | 0% at both levels | `make slvt-share` | 47defe9 (T12q, L11) |
-| CI | 20 minutes, every check | 1,541 s on a loaded machine at 8 threads; 2,939 s at 6 threads beside three flow runs and two sign-off runs, the engine's bench, coverage and mutants the longest part | clean clone, empty HOME | 0f172a1, 6a30773 |
+| CI | 20 minutes, every check | 1,165 s, the CI run of `.ci/run` on landing 8ea9c74; 2,939 s at 6 threads beside three flow runs and two sign-off runs | clean clone, empty HOME | 8ea9c74, 6a30773 |
 
 ## Building
 
