@@ -67,9 +67,11 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 set repair_slvt [expr {[info exists ::env(ECO_SLVT)] ? $::env(ECO_SLVT) : 1}]
 set setup_iterations [expr {[info exists ::env(ECO_SETUP_ITERATIONS)] ? $::env(ECO_SETUP_ITERATIONS) : 400}]
 
-# Every net is routed again from a new global route after the repair. An
-# incremental global route stopped T14's ECO with RSZ-0074 (a net's route
-# found to 1 of 2 pins) whenever repair added or removed a buffer.
+# The changed nets get a new global route after the repair, and every
+# other net keeps its own. An incremental global route stopped T14's ECO
+# with RSZ-0074 (a net's route found to 1 of 2 pins) whenever repair added
+# or removed a buffer, and T17i's with GRT-0703 (no segment reaching a pin)
+# in setup repair.
 
 # Repeat each group feed of the clock whose input wire is long. Its wire
 # delay is the same at both corners, so T16f's north port registers came
@@ -206,7 +208,7 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
-set changed 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -222,17 +224,52 @@ foreach net [$block getNets] {
     }
   }
   if {$touched} {
-    incr changed
+    dict set changed $name 1
   }
 }
-puts "eco: [dict size $moved] cells new, resized or moved, $changed nets changed"
+puts "eco: [dict size $moved] cells new, resized or moved, [dict size $changed] nets changed"
 
-# Route every signal net again, globally and then in detail. With only the
-# changed nets' wires removed, the lane's trial of this step reported over
-# a million markers in the router's first pass, and was stopped. The wires
-# are removed before global route, which leaves a net with wires as it is:
-# T16g's ECO removed them after, and its global route took 333 new nets of
-# 72,000.
+# Keep the global route of every net that the ECO did not change. A new
+# global route of every net gave back what repair had gained: T17's repair
+# took setup from -56.2 to +0.1 ps on the extracted wires, and after a new
+# global and detailed route of every net it read -54.9 ps. The router's
+# guides are kept in the database; those of unchanged nets are put back
+# after the new global route, in their order.
+proc save_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $guides
+}
+proc restore_guides {net guides} {
+  $net clearGuides
+  foreach record [lreverse $guides] {
+    lassign $record layer via_layer x0 y0 x1 y1 congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+}
+set kept {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+    set guides [save_guides $net]
+    if {[llength $guides] > 0} {
+      dict set kept [$net getName] $guides
+    }
+  }
+}
+puts "eco: global route of [dict size $kept] unchanged nets kept"
+
+# Route every signal net in detail again, inside its guides. With only the
+# changed nets' wires removed, the lane's trial of this step, with a new
+# global route of every net, reported over a million markers in the
+# router's first pass, and was stopped. The wires are removed before
+# global route, which leaves a net with wires as it is: T16g's ECO removed
+# them after, and its global route took 333 new nets of 72,000.
 set destroyed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -244,6 +281,10 @@ puts "eco: wires of $destroyed signal nets removed"
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 pin_access
 global_route -congestion_report_file $out/reports/5_3_eco_congestion.rpt -verbose
+dict for {name guides} $kept {
+  restore_guides [$block findNet $name] $guides
+}
+puts "eco: guides of [dict size $kept] unchanged nets put back"
 check_placement -verbose
 global_connect
 fail_on "supplies" [supply_faults]

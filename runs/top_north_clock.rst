@@ -202,5 +202,65 @@ These figures come before the ECO's new route of every net, which took
 
    report: 5_3_eco router markers 0
 
-Its finish (extraction and the final report) was running when this was
-written, so T17 after the ECO has no extracted or sign-off figures here.
+Its finish was stopped at the end of a working session and run again
+(``make build/t17/6_final.odb`` with the earlier stages held by ``-o``,
+commit 334fe9d, whose changes do not reach the finish). Extracted, the new
+route of every net took the setup gain back, and the north inputs' hold
+came out 15 ps worse than before the route:
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS -54.9 ps TNS -1125.0 ps, 93 failing
+   report: 6_final slow hold WNS 0.9 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast setup WNS 143.0 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast hold WNS -49.2 ps TNS -1962.3 ps, 136 failing
+   report: 6_final utilization 71.3%, 89605 cells, 10499.5 um2, SLVT 0.0%
+
+Against T17r's finish (-56.2 ps setup, 124 failing; -31.8 ps fast hold),
+the ECO gained 1.3 ps of setup and halved the setup TNS, and lost 17.4 ps
+of fast hold. The new route of every net is the cause: the repair's gain
+of 56.3 ps stood on the extracted wires of the old route, and a new global
+route gives every net a new path. 
+
+T17 with its ECO at sign-off (``signoff run ... -D top=build/t17``, groups
+with their own ``--out``; commit 55d7aa9's SDC and configuration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T17r (no ECO)
+     - T17 (ECO, every net routed again)
+   * - func SS setup WNS (endpoints)
+     - -56.2 (108)
+     - -54.9 (81), ``u_miss_arbiter.request_pick[25]`` into ``ref_req_tile[17]``
+   * - output setup
+     - passes
+     - -6.3 ps (``ref_req_tile[41]``, 2 endpoints)
+   * - func FF hold WNS (endpoints)
+     - -33.1 (136)
+     - -53.2 (136)
+   * - shift FF hold WNS
+     - -38.0
+     - -58.1
+   * - pins over the slew limit at SS
+     - 11
+     - 2 (``wire32159/A`` 0.398 ns)
+   * - port skew, registers over 47.6 ps
+     - not run
+     - 5 at FF (``u_core_out`` 76.7 ps), 4 at SS (``u_fill_ready_port`` 49.3 ps)
+   * - clock pins over 60 ps at TT
+     - not run
+     - 8 (``gen_ring_hop[1].count[1]`` 62.0 ps)
+
+corners, parasitics, sdc, constrained and exceptions pass; so do size,
+equiv, rtl, structure, crossings, lvs, gatesim (22 runs), lock, design and
+levels; goals and record stopped with an error in that group, since they
+read figures that only a whole run measures. placement passed; the rest of its layout group (macros, grid,
+routing, power, ir) was stopped by the machine's out-of-memory killer
+beside other runs and was not run again, since T17i replaced T17. drc is
+reported in the T17i section below if it ended.
+
+The ECO as it stood made T17 worse in hold (20 ps), in output setup and in
+its clocks, for 1.3 ps of setup. It is changed to keep the global route of
+every net that it does not touch (T17i, below).
