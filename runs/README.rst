@@ -860,6 +860,26 @@ is at the fast corner. DRC is the detailed router's marker count.
      - not routed
      - not counted
      - :doc:`release`
+   * - T17 with its ECO, signed off
+     - merge_engine
+     - T17's ECO (every net routed again from a new global route), finished; sign-off groups (55d7aa9): slack, electrical (2 slew pins) and clocks (5 port registers, 8 clock pins at TT) open; size, equiv, rtl, structure, crossings, corners, parasitics, sdc, constrained, exceptions, placement, lvs, drc (562 of 2,808 windows), gatesim pass
+     - -54.9 (sign-off, func SS)
+     - -1,090
+     - -58.1 (sign-off, shift FF; func FF -53.2)
+     - 0
+     - 0
+     - 89,605
+     - :doc:`top_north_clock`
+   * - T17i
+     - merge_engine
+     - the ECO on T17's routed database with the global route of every unchanged net kept (c88f97d): 3,288 nets changed, 69,244 kept, routed again in detail; finish
+     - -25.6
+     - -320
+     - -31.5 (fast, 136 failing)
+     - 0
+     - 0
+     - 89,605
+     - :doc:`top_eco`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

@@ -250,3 +250,52 @@ Not run on T16g: the sign-off (slack, clocks, electrical and the rest), the
 shift mode after the finish, flat timing and the views. The clock slew and
 port skew that the feed repeaters and leaf splits were meant to mend are
 therefore not yet measured.
+
+Run T17i: the ECO that keeps the global route
+---------------------------------------------
+
+T16g's and T17's ECOs routed every net again from a new global route, and
+their routes took back what the repair had gained (T17: -56.2 ps before,
++0.1 ps after repair on the extracted wires, -54.9 ps after the route and
+-53.2 ps func FF hold at sign-off, runs/top_north_clock.rst). Commit
+c88f97d keeps the guides of every net that the ECO does not change: they
+are saved from the database after the repair, the global route runs as
+before so that the changed nets get guides among the others, and the saved
+guides are put back before every net is routed again in detail inside its
+guides. A first try (T17i's first run) kept the global route by
+``global_route -start_incremental`` before the edits; setup repair then
+stopped with
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+after 100 iterations, like T14's ECO with RSZ-0074, and was given up.
+
+T17i is the ECO stage on T17's routed database (``build/t17i``, the earlier
+stages linked from ``build/t17``; ``make ... build/t17i/5_3_eco.odb`` with
+them held by ``-o``). Its repair made the same edits as T17's, and:
+
+.. code-block:: text
+
+   report: 5_3_eco pass 1 gained 56.3 ps, 20 hold buffers, 2311 s
+   eco: 1339 cells new, resized or moved, 3288 nets changed
+   eco: global route of 69244 unchanged nets kept
+   eco: guides of 69244 unchanged nets put back
+   report: 5_3_eco router markers 0
+
+The stage took 5,798 s (detailed route 33 minutes, 17.2 GB at its peak).
+Its finish:
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS -25.6 ps TNS -319.9 ps, 53 failing
+   report: 6_final slow hold WNS 19.5 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast setup WNS 140.4 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast hold WNS -31.5 ps TNS -1273.9 ps, 136 failing
+
+Against T17 from the same repair (-54.9 ps setup, -49.2 ps fast hold),
+keeping the guides kept 30.6 of the 56.3 ps that the repair had gained,
+and the fast hold of the north inputs stayed where the routed database
+had it. What the route still took back lies in the changed nets, which the
+repair timed on placement estimates.

@@ -258,8 +258,14 @@ equiv, rtl, structure, crossings, lvs, gatesim (22 runs), lock, design and
 levels; goals and record stopped with an error in that group, since they
 read figures that only a whole run measures. placement passed; the rest of its layout group (macros, grid,
 routing, power, ir) was stopped by the machine's out-of-memory killer
-beside other runs and was not run again, since T17i replaced T17. drc is
-reported in the T17i section below if it ended.
+beside other runs and was not run again, since T17i replaced T17. drc passed,
+the first drc verdict on a routed top, in 8,993 s at ``-j 4``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8993 s
+           note: the deck ran on 562 of the die's 2808 windows; --seed draws others
+           note: 351835 markers lie in 18 rules that stock blocks break too, and are not judged
 
 The ECO as it stood made T17 worse in hold (20 ps), in output setup and in
 its clocks, for 1.3 ps of setup. It is changed to keep the global route of
