@@ -80,7 +80,54 @@ route 1,700 s of them, beside other runs on the machine).
 The top, built from synthesis on the new SDC: the placement reads +0.2 ps
 slow setup, and after its tree the setup repair reached -89.1 ps slow
 setup (393 failing), against T17's -50.5 ps from T16's placement with the
-same tree. Its hold repair was running when this was written. Its global
-route, detailed route, ECO, finish, sign-off, views and the project checks
-had not run, so the release has no verdict at the top yet, and no tag is
-set.
+same tree. T16's placement was made at 8 threads, the make default is 4,
+and the SDC has the two-cycle paths since; which of the two moved the
+placement was not looked into.
+
+The run was stopped at the end of that session in the tree's hold repair,
+and resumed in the same checkout at 334fe9d, whose only flow change bounds
+setup repair at global route at 150 iterations; make reran the tree's
+repair from its saved tree, since the step had not ended. Its steps and
+results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Result
+   * - 4_cts
+     - 5,036
+     - -85.3 ps slow setup (379 failing), -62.0 ps fast hold
+   * - 5_1_grt
+     - 4,010
+     - -66.3 ps slow setup (522 failing), -36.4 ps fast hold
+   * - 5_2_route
+     - 1,979
+     - 0 router markers; extracted, -100.7 ps slow setup (326 failing),
+       -37.4 ps slow hold, -38.1 ps fast hold
+
+Its ECO with 8df361f's script (every net routed again from a new global
+route) had repaired setup to 0.0 ps on estimates when T17i showed that a
+new global route of every net gives the gain back. The run was stopped
+in that ECO's route, the checkout was brought to c88f97d (the ECO that
+keeps the unchanged nets' global route; nothing else in the flow
+changed), and ``make signoff`` was started again there. The lane's
+sign-off, which make runs again each time, passed each time. The new
+ECO's repair made the same edits:
+
+.. code-block:: text
+
+   report: 5_3_eco_pass1 func slow setup WNS 0.0 ps TNS 0.0 ps, 0 failing
+   report: 5_3_eco_pass1 func slow hold WNS -35.7 ps TNS -88.6 ps, 7 failing
+   report: 5_3_eco_pass1 func fast hold WNS -65.7 ps TNS -2880.3 ps, 136 failing
+   report: 5_3_eco pass 1 gained 95.7 ps, 161 hold buffers, 2216 s
+   eco: 2150 cells new, resized or moved, 5080 nets changed
+   eco: global route of 66920 unchanged nets kept
+
+Its detailed route was running when this was written. The finish, the
+top's sign-off, the views and the project checks had not run, so the
+release has no verdict at the top yet, and no tag is set. This top is
+worse than T17i at every stage so far (-100.7 ps against T17r's -56.2 ps
+when routed), and its slow-corner hold misses after the ECO's repair
+(-35.7 ps, 7 endpoints) were not looked into.

@@ -299,3 +299,25 @@ keeping the guides kept 30.6 of the 56.3 ps that the repair had gained,
 and the fast hold of the north inputs stayed where the routed database
 had it. What the route still took back lies in the changed nets, which the
 repair timed on placement estimates.
+
+T17i at sign-off (``signoff run signoff/merge_engine.toml -D top=build/t17i
+--only ...``, groups with their own ``--out``, commit c88f97d's
+configuration):
+
+.. code-block:: text
+
+   OPEN  slack        37 of 42 items passed
+           fail setup/func/SS: -0.025589 ns, u_neighbour_store.fetch_select[1] to u_merge_list.b1_same[2]; 35 of 23215 endpoints miss
+           fail hold/func/TT: -0.016824 ns, ref_fill_valid to fill_offered; 26 endpoints miss
+           fail hold/func/FF: -0.034034 ns, ref_req_ready to u_request_valid_port; 136 endpoints miss
+           fail hold/shift/TT: -0.023484 ns, ref_fill_valid to fill_offered; 90 endpoints miss
+           fail hold/shift/FF: -0.038394 ns, ref_req_ready to u_request_valid_port; 136 endpoints miss
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/FF: 4 pins over; worst u_history_32.g_entry[1].u_entry_gate.u_icg/SE 0.3214 ns (at most 0.32)
+   PASS  parasitics, corners
+   PASS  size, equiv, structure, rtl, crossings
+   PASS  lvs
+
+Output setup, which T17 missed by 6.3 ps, passes. The four slew pins are
+the SE pins of ``u_history_32``'s entry clock gates, on one scan-enable
+net that a BUFx24 drives to 58 loads; SS and TT pass.

@@ -23,46 +23,33 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-The lane is signed off: run L11 passes every check of its sign-off
-(SIGNOFF PASS, runs/lane_signoff.rst), and make rebuilds it with the same
-figures. A whole sign-off run of the rebuilt L11 passed again at commit
-687ceb4 (29 checks, 32.4 mW).
+**The lane is signed off.** Run L11 passes every check of its sign-off
+(SIGNOFF PASS, runs/lane_signoff.rst), make rebuilds it with the same
+figures, and the release run's lane passed its whole sign-off again
+(28 checks, runs/release.rst).
 
-The top is not signed off. Its best routed database with a sign-off is
-T16g, T16f's routed database after the timing ECO (runs/top_eco.rst),
-routed with 0 router markers and timed with the two-cycle paths of the
-candidate loop (runs/top_multicycle.rst). Every check but drc has been run
-on it, in groups: size, equiv, structure, rtl, crossings, placement, grid,
-macros, routing, power, ir, corners, parasitics, sdc, constrained,
-exceptions and lvs pass. Its open items stand in
-[signoff/pending](signoff/pending) with their best figures and causes:
+**The top is not signed off.** Its best routed database is T17i: T16's
+placement, the clock tree with split-point branches (6a30773), global
+route with repair bounded at 150 iterations, detailed route with 0
+router markers, and the ECO that keeps the global route of every net it
+does not change (c88f97d, runs/top_eco.rst). At sign-off, in groups with their
+own `--out` (runs/top_eco.rst), it passes size, equiv, rtl, structure,
+crossings, corners, parasitics and lvs; T17, the same routed database
+with the earlier ECO, passed drc, gatesim and placement as well. Each open item
+stands in [signoff/pending](signoff/pending):
 
-- Setup: -70.7 ps (func SS, 200 endpoints) on the north fill inputs, whose hold buffers from the ECO cost 37 ps each at SS for 14 ps at FF. The candidate loop's two-cycle stages are exceptions now, each with its reason and a bench check (`make multicycle`); its one-cycle paths still miss by up to 59.2 ps. T17r, below, reads -56.2 ps.
-- Hold: -34.8 ps (func FF) and -39.7 ps (shift FF) on `ref_req_ready` into `u_request_valid_port`, an asynchronous-reset port register with 25 ps of hold at FF. The north inputs have no window between setup at SS and hold at FF: their registers stand late at FF against the mean where they meet it at SS, and every hold buffer costs 2.6 times at SS what it gives at FF (runs/top_north_clock.rst).
-- Clocks: port skew misses by one register, `u_core_out` (`rst_core_out_n`), 82.7 ps after the mean at FF against 47.6 ps. Clock slew passes.
-- Slew: 2 pins over the 0.32 ns limit, on nets that the ECO's new route made longer than their old one (the ECO's margin is now 25%).
-- Flat timing across both levels: T16g with L11 reads the same as the top (-70.7 ps setup, -34.8 ps hold). Every PLL pin is listed in doc/integration.rst; the lock path has 584.2 ps of setup slack.
+| Open item | Best figure | Run | Cause |
+| --- | --- | --- | --- |
+| Setup | -25.6 ps func SS (35 endpoints) | T17i | one-cycle paths of the candidate loop (`u_neighbour_store.fetch_select` into `u_merge_list.b1_same`); the ECO repaired them to +0.1 ps on placement estimates of the nets it changed, and their route took 25.7 ps back |
+| Hold | -34.0 ps func FF, -38.4 ps shift FF (136 endpoints) | T17i | the north inputs into their port registers (`ref_req_ready` into `u_request_valid_port`, an asynchronous-reset flop with 25 ps of hold at FF): a hold buffer costs 2.6 times at SS what it gives at FF, so there is no window between setup at SS and hold at FF (runs/top_north_clock.rst) |
+| Slew | 4 pins 1.4 ps over 0.32 ns at FF | T17i | the SE pins of `u_history_32`'s entry clock gates on one scan-enable net (BUFx24, 58 loads) |
+| Clocks | @@CLOCKS@@ | T17i | @@CLOCKCAUSE@@ |
+| Flat timing | -70.7 ps setup, -34.8 ps hold | T16g with L11 | the top's own misses; not run on T17i |
 
-Five attempts have been made on the top's timing since the clock trunk
-(T14, T15, T16, the ECO T16g and T17, runs/top_gates.rst,
-runs/top_trunk.rst, runs/top_closure.rst, runs/top_eco.rst and
-runs/top_north_clock.rst). T17 gives the north and south register groups
-branches of their own from the trunk's split point, like a column's, and
-after its tree reads -50.1 ps slow setup and -55.5 ps fast hold (T16c:
--69.6 and -84.2 ps). Routed with 0 router markers and finished without
-the ECO (T17r), it reads -56.2 ps setup (108 endpoints, one-cycle paths of
-the candidate loop) and -33.1 ps func FF hold at sign-off, the best routed
-setup so far. Its ECO took setup to +0.1 ps on the extracted wires before
-routing every net again; its new route of every net ended with 0 router markers, and its finish was running when this was written, so T17's extracted figures after the ECO are not recorded.
-
-Release 1.0 has not been made. `make signoff` was started from a clean
-checkout of 6a30773 with an empty build/ (/var/cache, outside the
-repository), with the ECO's slew margin (8df361f) pulled in before its top
-began; the lane's inputs are the same in both. Its lane came out as L11
-again and passed its whole sign-off (SIGNOFF PASS, 28 checks); its top was
-in the repair after its tree (-89.1 ps slow setup before hold repair) when
-this was written, and takes longer than one working session
-(runs/release.rst). No tag is set.
+**Release 1.0 has not been made.** `make signoff` runs in a clean
+checkout with an empty build/ (outside the repository); its lane passed,
+and its top, built from synthesis, was in the ECO stage when this was
+written (runs/release.rst). No tag is set.
 
 The RTL was frozen at commit fabdc8e. Two changes have followed it, each
 with a run's report as its reason: clock gate enables from registers
@@ -90,10 +77,10 @@ scanned, since the kit has no scan flop with an asynchronous input
 | Top placed setup WNS | -48 ps at placement | +0.4 ps | T16, runs/top_closure.rst | 812f6b8 |
 | Top after its tree and repair, slow setup and fast hold | 0 | -50.1 ps and -55.5 ps | T17, runs/top_north_clock.rst | 6a30773 |
 | Top routed and extracted, slow setup and fast hold | 0 | -56.2 ps and -33.1 ps at sign-off (shift FF hold -38.0 ps), 0 router markers, no ECO | T17r, runs/top_north_clock.rst | 8df361f |
-| Top after the routed-database ECO, slow setup and fast hold | 0 | -70.7 ps and -34.8 ps at sign-off with the two-cycle paths (shift FF hold -39.7 ps), 0 router markers | T16g, runs/top_eco.rst, runs/top_multicycle.rst | 377abda |
+| Top after the routed-database ECO, slow setup and fast hold | 0 | -25.6 ps (35 endpoints) and -34.0 ps at sign-off (shift FF hold -38.4 ps), 0 router markers; output setup passes | T17i, runs/top_eco.rst | c88f97d |
 | Flat timing across both levels | 0 | func -70.7 ps setup, -1.7 ps slow and -34.8 ps fast hold; shift -32.8 ps fast hold; PLL lock +584.2 ps setup | `make flat-timing` on T16g with L11 | 377abda |
 | Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.237%, VSS 1.256%, VDDA 0.414% (2.9 mV at the PLL), on 211.1 mW with each lane at its own run's 32.37 mW; an estimate, since the SRAM power is assumed | `signoff --only power,ir` on T16g | 377abda |
-| Size, equiv, structure, rtl, crossings, placement, grid, macros, routing, corners, parasitics, sdc, constrained, exceptions, lvs of the routed top | pass | pass | `signoff --only ...` on T16g, runs/top_multicycle.rst | 377abda |
+| Size, equiv, structure, rtl, crossings, corners, parasitics of the routed top; placement, lvs, drc, gatesim | pass | pass on T17i (size, equiv, structure, rtl, crossings, corners, parasitics); placement, lvs, drc (562 of 2,808 windows, the first drc verdict on a top), gatesim (22 runs) on T17, the same routed database with the earlier ECO | `signoff --only ...`, runs/top_north_clock.rst, runs/top_eco.rst | 55d7aa9, c88f97d |
 | Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.523%, VDDA 0.414% (`scripts/ir_split.py` on L11's and T16g's sign-off folders) | L11 and T16g | 377abda |
 | Top whole sign-off | SIGNOFF PASS | not run in one piece on T16g, whose groups were run apart (open: slack, clocks, electrical; drc not finished); T12q gave SIGNOFF OPEN | T16g; T12q, runs/top_spine.rst | 377abda |
 | Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | 82.7 ps at FF (1 of 422, `u_core_out`); clock slew passes | `signoff --only clocks` on T16g | 377abda |
