@@ -321,3 +321,21 @@ configuration):
 Output setup, which T17 missed by 6.3 ps, passes. The four slew pins are
 the SE pins of ``u_history_32``'s entry clock gates, on one scan-enable
 net that a BUFx24 drives to 58 loads; SS and TT pass.
+
+The clocks group passes on T17i, the first routed top to pass it, and its
+only failure is that signoff/pending still listed it (the row is dropped):
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed, 5744 s
+           fail pending/*: nothing fails under the pending row merge_engine:clocks: remove the row
+   port_skew/func/SS/clk_core  0.025433 ns (at most 0.0476), u_fill_ready_port at 0.7461, mean 0.7207
+   port_skew/func/TT/clk_core  0.033035 ns (at most 0.0476), u_clock_reset.u_core_out at 0.5929, mean 0.5598
+   port_skew/func/FF/clk_core  0.045657 ns (at most 0.0476), u_clock_reset.u_core_out at 0.5118, mean 0.4662
+   slew/func/TT                44.87 ps (at most 60), gen_ring_hop[1].count[1]
+
+T17's ECO, which routed the clock nets again from a new global route, left
+5 port registers over the bar at FF (``u_core_out`` 76.7 ps) and 8 clock
+pins over 60 ps at TT; keeping the unchanged clock nets' global route left
+``u_core_out`` 1.9 ps inside the bar. sdc, constrained and exceptions pass
+as well (5,731 s at ``-j 1``).

@@ -34,7 +34,9 @@ route with repair bounded at 150 iterations, detailed route with 0
 router markers, and the ECO that keeps the global route of every net it
 does not change (c88f97d, runs/top_eco.rst). At sign-off, in groups with their
 own `--out` (runs/top_eco.rst), it passes size, equiv, rtl, structure,
-crossings, corners, parasitics and lvs; T17, the same routed database
+crossings, corners, parasitics, sdc, constrained, exceptions, clocks
+(port skew 45.7 ps at FF against 47.6 ps, clock slew 44.9 ps at TT) and
+lvs; T17, the same routed database
 with the earlier ECO, passed drc, gatesim and placement as well. Each open item
 stands in [signoff/pending](signoff/pending):
 
@@ -43,7 +45,6 @@ stands in [signoff/pending](signoff/pending):
 | Setup | -25.6 ps func SS (35 endpoints) | T17i | one-cycle paths of the candidate loop (`u_neighbour_store.fetch_select` into `u_merge_list.b1_same`); the ECO repaired them to +0.1 ps on placement estimates of the nets it changed, and their route took 25.7 ps back |
 | Hold | -34.0 ps func FF, -38.4 ps shift FF (136 endpoints) | T17i | the north inputs into their port registers (`ref_req_ready` into `u_request_valid_port`, an asynchronous-reset flop with 25 ps of hold at FF): a hold buffer costs 2.6 times at SS what it gives at FF, so there is no window between setup at SS and hold at FF (runs/top_north_clock.rst) |
 | Slew | 4 pins 1.4 ps over 0.32 ns at FF | T17i | the SE pins of `u_history_32`'s entry clock gates on one scan-enable net (BUFx24, 58 loads) |
-| Clocks | @@CLOCKS@@ | T17i | @@CLOCKCAUSE@@ |
 | Flat timing | -70.7 ps setup, -34.8 ps hold | T16g with L11 | the top's own misses; not run on T17i |
 
 **Release 1.0 has not been made.** `make signoff` runs in a clean
@@ -83,7 +84,7 @@ scanned, since the kit has no scan flop with an asynchronous input
 | Size, equiv, structure, rtl, crossings, corners, parasitics of the routed top; placement, lvs, drc, gatesim | pass | pass on T17i (size, equiv, structure, rtl, crossings, corners, parasitics); placement, lvs, drc (562 of 2,808 windows, the first drc verdict on a top), gatesim (22 runs) on T17, the same routed database with the earlier ECO | `signoff --only ...`, runs/top_north_clock.rst, runs/top_eco.rst | 55d7aa9, c88f97d |
 | Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.523%, VDDA 0.414% (`scripts/ir_split.py` on L11's and T16g's sign-off folders) | L11 and T16g | 377abda |
 | Top whole sign-off | SIGNOFF PASS | not run in one piece on T16g, whose groups were run apart (open: slack, clocks, electrical; drc not finished); T12q gave SIGNOFF OPEN | T16g; T12q, runs/top_spine.rst | 377abda |
-| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | 82.7 ps at FF (1 of 422, `u_core_out`); clock slew passes | `signoff --only clocks` on T16g | 377abda |
+| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | pass: 45.7 ps at FF (`u_core_out`), 33.0 ps at TT, 25.4 ps at SS, 0 of 422 port registers over; clock slew 44.9 ps at TT | `signoff --only clocks` on T17i | c88f97d |
 | PLL pins in flat timing | every pin listed | 15 pins; lock +584.2 ps setup (func slow), hold a false path; the rest untimed with reasons | `make flat-timing` on T16g with L11, doc/integration.rst | 377abda |
 | Scan chain length | 3,000 flops | 2,580 (lane), 2,590 (engine, T15) | L4, T15 | 5e27542 |
 | Scan shift, every chain | passes | passes on the routed lane (L11) and on T12q with L11 (29 chains) | `make scan-shift-lane`, T12q | 47defe9 |
