@@ -52,6 +52,16 @@ checkout with an empty build/ (outside the repository); its lane passed,
 and its top, built from synthesis, was in the ECO stage when this was
 written (runs/release.rst). No tag is set.
 
+Known weaknesses, besides the open items:
+
+- No proof backs the candidate loop's two-cycle paths; `make multicycle` is a bench assertion over every bench test.
+- The release run's placement, made from synthesis by make at 4 threads with the two-cycle paths in its SDC, came out worse after its tree (-85.3 ps) than T16's (8 threads, before those paths), which T17 and T17i use; the cause was not looked into.
+- Setup repair at global route runs a last phase after its iteration bound.
+- The ECO's SLVT pass leaves no SLVT cell (0% at both levels); not looked into.
+- The hand-off SDCs source the sign-off command's `/opt/signoff/sdc.tcl`; the top's func Liberty has no arcs for the north, west and east interfaces (their clock starts inside the block), and there is no shift-mode Liberty.
+- The PLL's keep-out reaches 3.68 um outside the block's west and south edges (doc/integration.rst).
+- Power and IR figures rest on the typical-only SRAM model and are estimates.
+
 The RTL was frozen at commit fabdc8e. Two changes have followed it, each
 with a run's report as its reason: clock gate enables from registers
 beside the gates (T12), and every north, west and east handshake output
@@ -81,9 +91,9 @@ scanned, since the kit has no scan flop with an asynchronous input
 | Top after the routed-database ECO, slow setup and fast hold | 0 | -25.6 ps (35 endpoints) and -34.0 ps at sign-off (shift FF hold -38.4 ps), 0 router markers; output setup passes | T17i, runs/top_eco.rst | c88f97d |
 | Flat timing across both levels | 0 | func -70.7 ps setup, -1.7 ps slow and -34.8 ps fast hold; shift -32.8 ps fast hold; PLL lock +584.2 ps setup | `make flat-timing` on T16g with L11 | 377abda |
 | Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.237%, VSS 1.256%, VDDA 0.414% (2.9 mV at the PLL), on 211.1 mW with each lane at its own run's 32.37 mW; an estimate, since the SRAM power is assumed | `signoff --only power,ir` on T16g | 377abda |
-| Size, equiv, structure, rtl, crossings, corners, parasitics of the routed top; placement, lvs, drc, gatesim | pass | pass on T17i (size, equiv, structure, rtl, crossings, corners, parasitics); placement, lvs, drc (562 of 2,808 windows, the first drc verdict on a top), gatesim (22 runs) on T17, the same routed database with the earlier ECO | `signoff --only ...`, runs/top_north_clock.rst, runs/top_eco.rst | 55d7aa9, c88f97d |
+| Size, equiv, structure, rtl, crossings, corners, parasitics, sdc, constrained, exceptions, lvs of the routed top; placement, drc, gatesim | pass | pass on T17i (the first eleven); placement, drc (562 of 2,808 windows, the first drc verdict on a top) and gatesim (22 runs) on T17, the same routed database with the earlier ECO | `signoff --only ...`, runs/top_north_clock.rst, runs/top_eco.rst | 55d7aa9, c88f97d |
 | Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.523%, VDDA 0.414% (`scripts/ir_split.py` on L11's and T16g's sign-off folders) | L11 and T16g | 377abda |
-| Top whole sign-off | SIGNOFF PASS | not run in one piece on T16g, whose groups were run apart (open: slack, clocks, electrical; drc not finished); T12q gave SIGNOFF OPEN | T16g; T12q, runs/top_spine.rst | 377abda |
+| Top whole sign-off | SIGNOFF PASS | not run in one piece: T17i's groups were run apart (open: slack, electrical); the release run's whole sign-off had not run when this was written; T12q gave SIGNOFF OPEN | T17i; T12q, runs/top_spine.rst | c88f97d |
 | Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | pass: 45.7 ps at FF (`u_core_out`), 33.0 ps at TT, 25.4 ps at SS, 0 of 422 port registers over; clock slew 44.9 ps at TT | `signoff --only clocks` on T17i | c88f97d |
 | PLL pins in flat timing | every pin listed | 15 pins; lock +584.2 ps setup (func slow), hold a false path; the rest untimed with reasons | `make flat-timing` on T16g with L11, doc/integration.rst | 377abda |
 | Scan chain length | 3,000 flops | 2,580 (lane), 2,590 (engine, T15) | L4, T15 | 5e27542 |
