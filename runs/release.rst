@@ -125,9 +125,25 @@ ECO's repair made the same edits:
    eco: 2150 cells new, resized or moved, 5080 nets changed
    eco: global route of 66920 unchanged nets kept
 
-Its detailed route was running when this was written. The finish, the
-top's sign-off, the views and the project checks had not run, so the
-release has no verdict at the top yet, and no tag is set. This top is
-worse than T17i at every stage so far (-100.7 ps against T17r's -56.2 ps
-when routed), and its slow-corner hold misses after the ECO's repair
-(-35.7 ps, 7 endpoints) were not looked into.
+The stage took 6,305 s (detailed route 41 minutes, 18.2 GB at its peak)
+and routed with 0 markers. Its finish (1,202 s):
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS -71.1 ps TNS -2361.6 ps, 108 failing
+   report: 6_final slow hold WNS -49.0 ps TNS -111.6 ps, 3 failing
+   report: 6_final fast setup WNS 143.6 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast hold WNS -82.9 ps TNS -2818.4 ps, 137 failing
+   report: 6_final utilization 71.2%, 89070 cells, 10419.2 um2, SLVT 0.0%
+
+The GDS followed (60 s), and the hand-off views were being written when
+this was written; the top's sign-off and the project checks had not run,
+so the release has no verdict at the top yet, and no tag is set.
+
+This top is worse than T17i at every stage (T17i after its finish:
+-25.6 ps setup, +19.5 ps slow hold, -31.5 ps fast hold). Its slow-corner
+hold misses (-49.0 ps, 3 endpoints), which T17i does not have, and its
+fast hold (-82.9 ps) were not looked into. Its placement differs from
+T16's, which T17 and T17i use, in two ways: the thread count (make's
+default of 4 against T16's 8) and the SDC's two-cycle paths; which of the
+two gave the worse tree was not looked into.

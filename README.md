@@ -48,9 +48,13 @@ stands in [signoff/pending](signoff/pending):
 | Flat timing | -70.7 ps setup, -34.8 ps hold | T16g with L11 | the top's own misses; not run on T17i |
 
 **Release 1.0 has not been made.** `make signoff` runs in a clean
-checkout with an empty build/ (outside the repository); its lane passed,
-and its top, built from synthesis, was in the ECO stage when this was
-written (runs/release.rst). No tag is set.
+checkout with an empty build/ (outside the repository). Its lane passed
+its whole sign-off three times as the run was resumed (SIGNOFF PASS, 28
+checks). Its top, built from synthesis with make's defaults, routed with
+0 markers and reads -71.1 ps slow setup and -82.9 ps fast hold after its
+finish, worse than T17i, whose placement came from T16 (8 threads, before
+the two-cycle paths). Its views were being written and its top's sign-off
+had not run when this was written (runs/release.rst). No tag is set.
 
 Known weaknesses, besides the open items:
 
