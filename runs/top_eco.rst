@@ -339,3 +339,17 @@ T17's ECO, which routed the clock nets again from a new global route, left
 pins over 60 ps at TT; keeping the unchanged clock nets' global route left
 ``u_core_out`` 1.9 ps inside the bar. sdc, constrained and exceptions pass
 as well (5,731 s at ``-j 1``).
+
+T17i's layout group (``--only placement,macros,grid,routing,antenna,power,ir
+-j 2``): grid, placement, macros, power and ir pass; antenna is not
+applicable (the kit has no antenna rules). The drop analysis printed, for
+each supply fed at the bumps:
+
+.. code-block:: text
+
+   VDD   Worstcase IR drop: 8.66e-03 V   Percentage drop  : 1.24 %
+   VSS   Worstcase IR drop: 8.77e-03 V   Percentage drop  : 1.25 %
+   VDDA  Worstcase IR drop: 2.90e-03 V   Percentage drop  : 0.41 %
+
+The routing check and the group's report (with the power figure) had not
+ended when this was recorded, and drc on T17i's GDS was still running.
