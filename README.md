@@ -95,7 +95,7 @@ scanned, since the kit has no scan flop with an asynchronous input
 | Top after the routed-database ECO, slow setup and fast hold | 0 | -25.6 ps (35 endpoints) and -34.0 ps at sign-off (shift FF hold -38.4 ps), 0 router markers; output setup passes | T17i, runs/top_eco.rst | c88f97d |
 | Flat timing across both levels | 0 | func -70.7 ps setup, -1.7 ps slow and -34.8 ps fast hold; shift -32.8 ps fast hold; PLL lock +584.2 ps setup | `make flat-timing` on T16g with L11 | 377abda |
 | Static IR drop, top's share, fed at the bumps | 1.5% | T17i: VDD 1.24%, VSS 1.25%, VDDA 0.41% (2.9 mV), ir and power pass (the group's report with the power figure had not been written when this was recorded); T16g: VDD 1.237%, VSS 1.256%, VDDA 0.414% on 211.1 mW with each lane at its own run's 32.37 mW; estimates, since the SRAM power is assumed | `signoff --only ...,power,ir` on T17i and T16g | c88f97d, 377abda |
-| Size, equiv, structure, rtl, crossings, corners, parasitics, sdc, constrained, exceptions, lvs of the routed top; placement, drc, gatesim | pass | pass on T17i (the first eleven); placement, drc (562 of 2,808 windows, the first drc verdict on a top) and gatesim (22 runs) on T17, the same routed database with the earlier ECO | `signoff --only ...`, runs/top_north_clock.rst, runs/top_eco.rst | 55d7aa9, c88f97d |
+| Size, equiv, structure, rtl, crossings, corners, parasitics, sdc, constrained, exceptions, lvs of the routed top; placement, drc, gatesim | pass | pass on T17i (the first eleven, and placement); placement, drc (562 of 2,808 windows, the first drc verdict on a top) and gatesim (22 runs) on T17, the same routed database with the earlier ECO | `signoff --only ...`, runs/top_north_clock.rst, runs/top_eco.rst | 55d7aa9, c88f97d |
 | Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.523%, VDDA 0.414% (`scripts/ir_split.py` on L11's and T16g's sign-off folders) | L11 and T16g | 377abda |
 | Top whole sign-off | SIGNOFF PASS | not run in one piece: T17i's groups were run apart (open: slack, electrical); the release run's whole sign-off had not run when this was written; T12q gave SIGNOFF OPEN | T17i; T12q, runs/top_spine.rst | c88f97d |
 | Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | pass: 45.7 ps at FF (`u_core_out`), 33.0 ps at TT, 25.4 ps at SS, 0 of 422 port registers over; clock slew 44.9 ps at TT | `signoff --only clocks` on T17i | c88f97d |
