@@ -270,3 +270,66 @@ the first drc verdict on a routed top, in 8,993 s at ``-j 4``:
 The ECO as it stood made T17 worse in hold (20 ps), in output setup and in
 its clocks, for 1.3 ps of setup. It is changed to keep the global route of
 every net that it does not touch (T17i, below).
+
+T17i's north inputs on the extracted wires
+-------------------------------------------
+
+The worst hold path of T17i, ``ref_req_ready`` into
+``u_request_valid_port``, was read in two OpenROAD sessions with one
+corner each (T17i's ``6_final.odb`` and ``6_final.spef``, the func SDC,
+``report_checks -format full_clock_expanded``). The input delays count from
+a reference pin that the SDC helper ``at_mean_arrival`` picks at the mean
+arrival of every ``clk_core`` register, the lanes' included, so the launch
+clock runs down the same trunk as the capture clock:
+
+.. code-block:: text
+
+   FF hold, launch:   clk_core_trunk_2/Y  171.2   g_entry[17].entry[19]/CLK  437.0
+   FF hold, capture:  clk_core_trunk_2/Y  195.8   u_request_valid_port/CLK   529.9
+                      clock reconvergence pessimism 0.0, hold 11.9, slack -30.9
+   SS setup, launch:  clk_core_trunk_2/Y  281.8   g_entry[17].entry[11]/CLK  775.4
+   SS setup, capture: clk_core_trunk_2/Y  246.3   u_request_valid_port/CLK   697.7
+                      setup 27.5, uncertainty 30.0, slack +10.6
+
+Two causes add up at FF:
+
+- The timer gives no reconvergence credit between an input delay's
+  reference pin and the capture clock, so the 5% OCV applies to the common
+  trunk as well: 24.6 ps at ``clk_core_trunk_2`` alone.
+- Without the derates, the port register comes 45 ps after the reference
+  at FF and 4 ps before it at SS. The mean of all registers is mostly the
+  lanes' trees, which are cells (1.61 times as slow at SS as at FF), while
+  the north register's clock has more wire (1.46 times).
+
+The three hold buffers (``BUFx2``) on the path give 47 ps at FF and cost
+110 ps at SS. Without them the path would read about -78 ps of hold at FF
+and +115 ps of setup at SS. A fix must find 78 ps at FF for at most
+115 ps at SS. The port skew check bounds a clock shift as well: T17i's
+latest port register at SS (``u_fill_ready_port``, beside
+``u_request_valid_port``) stands 25.4 ps after the port registers' mean,
+so the north registers can move at most about 73 ps earlier at SS.
+
+.. list-table:: Ways to find 78 ps of hold at FF (ps, from the figures above)
+   :header-rows: 1
+
+   * - Fix
+     - Cost at SS
+     - Bound that it breaks
+   * - ``BUFx2`` hold buffers (2.6 times at SS)
+     - 203
+     - setup (115)
+   * - north port registers clocked earlier by removing cells (about 1.6 times)
+     - 125
+     - setup (115) and port skew (73)
+   * - north port registers clocked earlier by removing wire (1 time)
+     - 78
+     - port skew (73); the feed has only about 80 ps of wire after
+       ``clk_core_trunk_2``, and most of it is needed to reach the north edge
+   * - wire delay on each north input (a detour)
+     - about 78
+     - none, if the detour adds wire and no cells
+
+Only a detour of wire on each input fits both bounds. It was not tried,
+since the router has no way to ask for a given wire delay and 135 north
+inputs would each need about 78 ps of it. This is the cause of the open
+hold item.
