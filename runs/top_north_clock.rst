@@ -297,9 +297,10 @@ Two causes add up at FF:
   reference pin and the capture clock, so the 5% OCV applies to the common
   trunk as well: 24.6 ps at ``clk_core_trunk_2`` alone.
 - Without the derates, the port register comes 45 ps after the reference
-  at FF and 4 ps before it at SS. The mean of all registers is mostly the
-  lanes' trees, which are cells (1.61 times as slow at SS as at FF), while
-  the north register's clock has more wire (1.46 times).
+  at FF and 4 ps before it at SS. The reference register's clock passes ten
+  buffers and a clock gate after its column tap, mostly cell delay (1.61
+  times as slow at SS as at FF), while the north register's clock has more
+  wire (1.46 times).
 
 The three hold buffers (``BUFx2``) on the path give 47 ps at FF and cost
 110 ps at SS. Without them the path would read about -78 ps of hold at FF
