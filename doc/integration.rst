@@ -9,11 +9,10 @@ repository writes the views (views/README.rst). The core runs at 1.05 GHz
 from that PLL. Function, clocking and budgets are specified in :doc:`plan`,
 and every port, register and reset in :doc:`interface`.
 
-The block is not signed off. The lane is (run L11). The best routed top
-with a sign-off is run T16g, T16f's routed database after the timing ECO,
-timed with the two-cycle paths of the candidate loop (runs/top_eco.rst,
-runs/top_multicycle.rst). Every figure below names the run that made it,
-and `What was run`_ says what is still missing.
+The block is not signed off. The lane is, and the top misses setup and
+hold on some of its paths. Every figure below comes from release 1.0's
+run (runs/release.rst), and `What was run`_ lists the checks and what is
+still open.
 
 Outline
 -------
@@ -25,7 +24,7 @@ north row is mirrored about the x axis, so every lane's pin edge faces the
 spine. The channels between lanes are 11.664 um wide. A west strip
 64.368 um wide holds the PLL in the south-west corner.
 
-.. list-table:: Macros as placed in run T14
+.. list-table:: Macros as placed in the release
    :header-rows: 1
 
    * - Instance
@@ -55,7 +54,7 @@ south edges, because the PLL is placed 4.32 um inside them. You must keep
 your own cells out of that strip, along the west edge below y 60.32 um and
 along the south edge west of x 52.32 um.
 
-.. list-table:: Pin sides of ``merge_engine`` (run T14)
+.. list-table:: Pin sides of ``merge_engine`` in the release
    :header-rows: 1
 
    * - Edge
@@ -89,7 +88,7 @@ along the south edge west of x 52.32 um.
      - ``VDD``, ``VSS``, ``VDDA`` (see `Power`_)
 
 The block's grid uses every layer up to M9, so you should route no signal
-across it. The order of the pins on each edge will be listed in
+across it. The order of the pins on each edge is listed in
 :doc:`pins_merge_engine`, and that of the lane's pins in
 :doc:`pins_merge_lane`.
 
@@ -133,9 +132,8 @@ stands at x 10.32 and 18.32 um over the PLL only, and reaches the PLL's
 four M8 VDDA pins. The first VSS column runs over the PLL's east half.
 With a third VSS strap over the PLL's centre its straps there reach the
 PLL's three M8 ground pins, so the PLL's return current goes straight up to
-the ground bump above it. The grid script now makes the column's two straps
-over the PLL VSS pins as well, which only the copy T14v has measured
-(`Power and IR drop figures`_).
+the ground bump above it. The grid script makes the column's two straps
+over the PLL VSS pins as well (`Power and IR drop figures`_).
 
 Bumps
 ~~~~~
@@ -145,8 +143,7 @@ in rows 25 um apart that alternate between VDD and VSS, with each VSS bump
 25 um from the nearest VDD bump in x. The floorplan step writes the bump
 centres to ``bumps.txt`` in the top's build folder (``build/merge_engine/``
 unless ``TOP_DIR`` names another), and the feed points that they make on
-the M9 straps to ``bump_sources.toml``, six for each bump. The tops of runs
-T14 and T15 have 110 VDD, 100 VSS and 2 VDDA bumps. Three of them stand
+the M9 straps to ``bump_sources.toml``, six for each bump. The release's top has 110 VDD, 100 VSS and 2 VDDA bumps. Three of them stand
 over the PLL:
 
 .. list-table::
@@ -178,61 +175,54 @@ Power and IR drop figures
      - Run
      - Status
    * - ``merge_lane``
-     - 32.4 mW
-     - L11, whole sign-off (runs/signoff.csv)
+     - 32.4 mW at the typical corner
+     - the release run's lane sign-off
      - signed off
    * - ``merge_engine``, six lanes and the PLL included
-     - 211.1 mW at the typical corner
-     - T16g, sign-off of power and ir (runs/top_multicycle.rst)
+     - 211.4 mW at the typical corner
+     - the release run's top sign-off
      - not signed off
    * - ``core_pll``
      - 2.8 mW on VDDA
      - none, the specified 4 mA at 0.7 V
      - assumed
 
-The top's figure counts each lane at its own run's 32.37 mW and the PLL
-at 2.8 mW: the macros are 199.8 mW of it, the top's own cells 11.3 mW
-(6.9 mW of them clock). Both measured figures count each SRAM at an
-assumed power (2.5 mW a bank in the lane's sign-off configuration), so
-they are estimates.
+The top's figure counts each lane at its own sign-off's 32.4 mW and the
+PLL at 2.8 mW. Both measured figures count each SRAM at an assumed power
+(2.5 mW a bank in the lane's sign-off configuration), so they are
+estimates.
 
 The specification allows 2% of static drop on VDD and on VDDA, shared as
 0.5% in the lane and 1.5% in the top, and ``VSS`` is held to the same
-shares.
+shares. The top's sign-off feeds each net at the bumps, six points a bump
+(signoff/merge_engine.bumps.toml, copied from the grid step's
+``bump_sources.toml``), and ``scripts/ir_split.py`` adds the lane's share
+to the top's.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop in the release run
    :header-rows: 1
 
    * - Net
-     - Lane (L11 rebuilt)
-     - Top (T16g, at the bumps)
+     - Lane
+     - Top, at the bumps
      - Sum
    * - ``VDD``
-     - 0.300%
-     - 1.237% (8.66 mV at ``u_lane_4``)
+     - 0.300% (2.1 mV)
+     - 1.24% (8.66 mV)
      - 1.537%
    * - ``VSS``
-     - 0.268%
-     - 1.256% (8.79 mV by the north clock root)
-     - 1.523%
+     - 0.268% (1.88 mV)
+     - 1.28% (8.96 mV)
+     - 1.548%
    * - ``VDDA``
      - no net
-     - 0.414% (2.9 mV at the PLL)
-     - 0.414%
+     - 0.41% (2.90 mV at the PLL's VDDA pins)
+     - 0.41%
 
-T14v is a copy of T14's final database with the ground column's M9 straps
-over the PLL made VSS pins by a one-off script that runs the grid's new
-lines (runs/top_gates.rst). Without them T14 dropped 9.23% on VSS at the
-PLL. T16 is the first top built by make with that grid. The top's sign-off
-now feeds each net at the bumps, six points a bump
-(signoff/merge_engine.bumps.toml, copied from the grid step's
-``bump_sources.toml``). Fed so, T14v dropped 0.609% on VDD, 0.865% on VSS
-and 0.414% on VDDA. T16g's figures above come from its sign-off
-(``signoff run signoff/merge_engine.toml -D top=build/t16g --only
-power,ir``), with each lane at its own run's power, and stay within the
-top's 1.5% share. ``scripts/ir_split.py`` adds the lane's: every sum is
-within 2%. VDDA is fed by its two bumps over the PLL, and its drop is the
-PLL's assumed 4 mA over the straps from those bumps to the PLL's pins.
+VDDA is fed by its two bumps over the PLL, and its drop is the PLL's
+assumed 4 mA over the straps from those bumps to the PLL's four M8 VDDA
+pins. Without the ground column's straps over the PLL as VSS pins, an
+earlier top dropped 9.23% on VSS at the PLL (runs/top_gates.rst).
 
 Clocks
 ------
@@ -281,13 +271,12 @@ inside the engine, you must clock the reference-frame cache, the
 motion-context block and mode decision from ``clk_core_out``, and your
 clock tree must deliver it to their registers at the mean arrival of
 ``clk_core`` at the engine's registers. The port budgets of
-:doc:`interface` (Port budgets) count from that arrival. In T16g's views
-(:doc:`budgets`, Core clock at the top) the mean arrival is 772.3 ps at the
-slow corner, 596.7 ps at the typical and 494.7 ps at the fast one, and
-``clk_core_out`` leaves 89.2 to 101.9 ps after the PLL output at the slow
-corner, so your tree from ``clk_core_out`` must add about 677 ps at the
-slow corner (445 ps at the fast one). A later routed top will move these
-figures by some tens of ps.
+:doc:`interface` (Port budgets) count from that arrival. In the release's views
+(:doc:`budgets`, Core clock at the top) the mean arrival is 757.1 ps at the
+slow corner, 590.6 ps at the typical and 494.0 ps at the fast one, and
+``clk_core_out`` leaves 89.0 to 101.8 ps after the PLL output at the slow
+corner, so your tree from ``clk_core_out`` must add about 662 ps at the
+slow corner (444 ps at the fast one).
 
 ``clk_ring`` has a trunk of its own from its south pin to the lanes. The
 ring ports use 4 ns of its 10 ns period outside the block.
@@ -302,16 +291,15 @@ PLL pins
 --------
 
 The table lists every signal pin of ``u_pll`` as the flat timing of the
-routed top T16g with six copies of lane L11 saw it (``make flat-timing
-TOP_DIR=build/t16g FLAT_DIR=build/flat_t16g``), with extracted
-parasitics and 5% OCV. Each cell gives setup slack, then hold slack, in ps.
+release's routed top with six copies of its routed lane saw it (``make
+flat-timing`` in the release run), with extracted parasitics and 5% OCV. Each cell gives setup slack, then hold slack, in ps.
 Where a check has no slack, the cell gives the timer's reason instead, and
 a single entry stands for both checks. The run writes each pin's line for
 every mode and corner to ``pll_pins.txt`` in its output folder, with the
 start and end of the worst path, and it stops if a pin fits none of these
 reasons.
 
-.. list-table:: PLL pins in the flat timing of T16g with L11
+.. list-table:: PLL pins in the flat timing of the release
    :header-rows: 1
 
    * - Pin
@@ -325,10 +313,10 @@ reasons.
      - from port ``clk_ref``, launches ``lock``
      - ``clk_ref``, 10 ns, by ``create_clock`` on the
        port, then as ``lock``
-     - 584.2 / false path
-     - 738.0 / false path
-     - 606.6 / false path
-     - 748.6 / false path
+     - 612.2 / false path
+     - 756.4 / false path
+     - 651.4 / false path
+     - 773.6 / false path
    * - ``reset``
      - from ``u_pll_control.reset_bit``
      - none, no check in the view
@@ -426,10 +414,10 @@ reasons.
        the reset of ``u_clock_reset.u_core_start``
      - ``set_max_delay 952`` and ``set_false_path
        -hold``, both from ``clk_ref``
-     - 584.2 / false path
-     - 738.0 / false path
-     - 606.6 / false path
-     - 748.6 / false path
+     - 612.2 / false path
+     - 756.4 / false path
+     - 651.4 / false path
+     - 773.6 / false path
 
 The figures rest on the PLL's abstract views, whose 120 ps lock delay is an
 assumed figure, so they are estimates. In the functional mode the worst
@@ -437,9 +425,9 @@ assumed figure, so they are estimates. In the functional mode the worst
 synchronizer, on ``clk_core``. In the shift mode
 ``test_mode`` blocks that path, and the worst path ends at the first stage
 of the lock synchronizer on ``clk_ring``. Both are crossings, so no hold
-check applies at any PLL pin. ``ref_clk`` gets its reference 19.7 ps after
-the port's edge at the slow corner and 11.0 ps at the fast corner, with a
-slew of 44.9 and 27.8 ps against the 80 ps that its view allows.
+check applies at any PLL pin. ``ref_clk`` gets its reference 21.2 ps after
+the port's edge at the slow corner and 11.9 ps at the fast corner, with a
+slew of 48.6 and 30.6 ps against the 80 ps that its view allows.
 
 The reset and divider pins are driven from the PLL control registers on
 ``clk_ring``. The timer sees each as an endpoint without a check, because
@@ -525,9 +513,9 @@ Scan chains
      - south edge
 
 No chain is longer than 3,000 flops. The lane's core chains hold 2,580
-flops each (L10, whose chains L11 keeps), and the engine's 2,587 to 2,588
-(T12). The scan shift simulation passed through all 29 chains of the routed
-T9 with L11 (runs/top_route.rst). The flow writes each chain's order, with
+flops each, and the longest chain of the top 2,589. The scan shift
+simulation of the release passed through the lane's 5 chains and all 29
+chains of the top with its six lanes. The flow writes each chain's order, with
 every flop's polarity, to ``scan_chains.txt`` in each level's build
 folder.
 
@@ -563,7 +551,7 @@ frame, so that the engine that took the even rows of one frame takes the
 odd rows of the next. The CTU budget of 68,600 cycles then holds on average
 over two frames.
 
-.. list-table:: Frame time of one engine (run B3, ``make frame-time``)
+.. list-table:: Frame time of one engine (``make frame-time`` in the release run)
    :header-rows: 1
 
    * - Figure
@@ -589,55 +577,39 @@ cache that answers as fast.
 What was run
 ------------
 
+Release 1.0's run built both levels from a clean checkout with ``make
+signoff`` and ran the sign-off command at each level.
+
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Run
      - Result
-   * - Lane, whole sign-off
-     - L11
-     - SIGNOFF PASS, 27 checks
+   * - Lane, whole sign-off, and again with the release bars
+     - SIGNOFF PASS, 28 checks, both times
    * - Top, whole sign-off
-     - T12q with L11
-     - SIGNOFF OPEN, 24 checks pass (drc, lvs and power among them), size,
-       ir, slack, clocks and electrical open
-   * - Best routed top, sign-off of size, slack, clocks, electrical, ir and
-       power
-     - T14
-     - setup -66.3 ps, port skew 101.1 ps, 14 pins over the slew limit at
-       the clock mux's line buffers, VSS 9.23% at the PLL
-   * - IR drop with the ground straps over the PLL as pins
-     - T14v
-     - VDD 0.586%, VSS 0.850%, VDDA 0.414%
-   * - Top with the clock trunk, routed
-     - T16f
-     - -122.2 ps slow setup and -88.6 ps fast hold in its finish step,
-       0 router markers; size, structure, crossings, placement, grid and
-       power pass at sign-off
-   * - Best routed top, every sign-off check but drc in groups
-     - T16g (the ECO on T16f), with the two-cycle paths
-     - setup -70.7 ps func SS, hold -34.8 ps func FF and -39.7 ps shift FF,
-       port skew 82.7 ps on one register, 2 pins over the slew limit;
-       size, equiv, structure, rtl, crossings, placement, grid, macros,
-       routing, power, ir, corners, parasitics, sdc, constrained,
-       exceptions and lvs pass
+     - SIGNOFF FAIL, 25 checks pass (drc, lvs, equiv, power, ir
+       and routing among them); slack open, clocks failed on port skew
+   * - Top timing at sign-off
+     - setup -71.1 ps at func SS (105 endpoints); hold -78.4 ps at func FF
+       and -83.3 ps at shift FF (137 endpoints, the north inputs); output
+       setup -5.5 ps on ``scan_out[3]``
    * - Flat timing across both levels
-     - T16g with L11
-     - -70.7 ps func slow setup, -34.8 ps func fast hold, -32.8 ps
-       shift fast hold, every PLL pin timed or given its reason (`PLL
-       pins`_), 584.2 ps of setup slack on the lock path
+     - -71.1 ps func slow setup, -78.4 ps func fast hold, -77.1 ps shift
+       fast hold; every PLL pin timed or given its reason (`PLL pins`_),
+       612.2 ps of setup slack on the lock path
    * - Scan shift, every chain
-     - T9 with L11
-     - passes, 29 chains
+     - passes, 5 chains of the lane and 29 of the top, longest 2,589
+       flops
    * - Frame time
-     - B3
      - 17,078,100 cycles a frame against 17,500,000
 
-No top with the clock trunk has been signed off, and the misses that
-remain are listed in signoff/pending. The PLL pins and the VDDA drop above
-are T16g's; a later routed top will give its own in its run record, with
-the port budgets in :doc:`budgets`.
+The misses that remain are listed in signoff/pending, with the figures of
+T17i, a routed top from an earlier placement with the same steps, whose
+timing is better (setup -25.6 ps, hold -34.0 ps func FF). The north input
+hold cannot be closed by hold buffers or by clocking the north port
+registers earlier, within setup at SS and the port skew bar; the record
+runs/top_north_clock.rst gives the figures.
 
 The SRAM model is typical-only, so paths through an SRAM carry a 10%
 derate, and the timing figures of the lane and of every level that contains

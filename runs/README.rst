@@ -880,6 +880,26 @@ is at the fast corner. DRC is the detailed router's marker count.
      - 0
      - 89,605
      - :doc:`top_eco`
+   * - Release 1.0, top
+     - merge_engine
+     - make signoff's top from synthesis at 6a30773, resumed at 334fe9d and c88f97d (global route bounded at 150 iterations, the ECO that keeps unchanged nets' global route), finish and sign-off at e322021
+     - -71.1 (sign-off, func SS)
+     - -2,352
+     - -83.3 (sign-off, shift FF; func FF -78.4)
+     - 0
+     - 0
+     - 89,070
+     - :doc:`release`
+   * - Release 1.0, lane
+     - merge_lane
+     - the same run's lane (as L11), whole sign-off and a run with --release: SIGNOFF PASS both times
+     - +7.1 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - as L11
+     - :doc:`release`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

@@ -278,9 +278,10 @@ The worst hold path of T17i, ``ref_req_ready`` into
 ``u_request_valid_port``, was read in two OpenROAD sessions with one
 corner each (T17i's ``6_final.odb`` and ``6_final.spef``, the func SDC,
 ``report_checks -format full_clock_expanded``). The input delays count from
-a reference pin that the SDC helper ``at_mean_arrival`` picks at the mean
-arrival of every ``clk_core`` register, the lanes' included, so the launch
-clock runs down the same trunk as the capture clock:
+a reference pin that the procedure ``at_mean_arrival`` of the sign-off
+command's SDC library picks at the mean arrival of ``clk_core`` at the
+registers, so the launch clock runs down the same trunk as the capture
+clock:
 
 .. code-block:: text
 
