@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit e322021, tagged ``v1.0``. Its release run is one
+Release 1.0 is commit e322021, tagged ``v1.0``. Its release run is
 ``make signoff`` in a clean clone with an empty build/, outside the
-repository, and two ``signoff run`` commands at the lane's level. The
-design is not signed off: the lane passes every check, and the top has the
-open items listed below.
+repository, and a run of the sign-off command with the release bars at the
+lane's level. The design is not signed off: the lane passes every check,
+and the top has the open items listed below.
 
 The run began at commit 6a30773 (16:01 on the machine's clock, the day
 before the tag) and was resumed in the same clone as the flow changed.
