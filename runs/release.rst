@@ -226,6 +226,40 @@ VSS at a clock leaf split in the north channel, and 2.9 mV on VDDA at the
 PLL's pins, fed by VDDA's two bumps; these rest on the assumed SRAM and
 PLL power and are estimates.
 
+VDDA and the PLL pins
+---------------------
+
+The top's sign-off feeds VDD, VSS and VDDA at the bumps (110, 100 and 2,
+six points each). VDDA feeds the PLL alone, from its two bumps over the
+PLL down the two VDDA straps at x 10.32 and 18.32 um to the PLL's four M8
+pins, and carries the PLL's assumed 4 mA. The sign-off's drop and the
+split against the lane's share (``make ir-split``):
+
+.. code-block:: text
+
+   ir split: top VDD: 1.2367 % (at most 1.5), 8.66 mV at u_lane_4 (294.408, 411.901)
+   ir split: top VSS: 1.2799 % (at most 1.5), 8.96 mV at clk_leaf_split_033545 (219.888, 500.04)
+   ir split: top VDDA: 0.414 % (at most 1.5), 2.9 mV at u_pll (24.32, 28.356)
+   ir split: VDD: lane 0.300% + top 1.237% = 1.537% (at most 2%)
+   ir split: VSS: lane 0.268% + top 1.280% = 1.548% (at most 2%)
+   ir split: VDDA: top 0.414% = 0.414% (at most 2%)
+
+The flat timing of the routed top with its six routed lanes
+(``make flat-timing``, 462,388 cells) gives every PLL pin its slack or the
+reason that it has none; doc/integration.rst (PLL pins) has the whole
+table. The lines for the clock, reset, one divider bit and lock pins:
+
+.. code-block:: text
+
+   flat timing: pin               dir        func slow setup     func slow hold    func fast setup     func fast hold   shift slow setup    shift slow hold   shift fast setup    shift fast hold
+   flat timing: u_pll/ref_clk     input                612.2         false path              756.4         false path              651.4         false path              773.6         false path
+   flat timing: u_pll/reset       input             no check           no check           no check           no check            const 1            const 1            const 1            const 1
+   flat timing: u_pll/div_ref[3]  input             no check           no check           no check           no check            const 0            const 0            const 0            const 0
+   flat timing: u_pll/div_fb[0]   input             no check           no check           no check           no check            const 1            const 1            const 1            const 1
+   flat timing: u_pll/clk_out     output        clock source       clock source       clock source       clock source             no arc             no arc             no arc             no arc
+   flat timing: u_pll/lock        output               612.2         false path              756.4         false path              651.4         false path              773.6         false path
+
+
 Interruptions
 -------------
 
