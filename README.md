@@ -124,7 +124,7 @@ unless the row names another run.
 | Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops | |
 | Four-state reset | passes | passes, 843 checks | |
 | SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) | |
-| CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021 | 1,165 s on landing 8ea9c74 |
+| CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74 |
 
 ## Building
 
