@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan added cases
 S1 to S5. Rows R10 to R12 are faults of the fill scheme that a trace of the
 workload run showed, and S6 one that the first synthesis showed. After the
-first full pass the plan was amended in the engine's planned size, the frame
+first full pass the plan was amended in the frame
 figure, the distribution of the core clock and the clock budgets, and the
 amendment was reviewed in the same way against the requirements and the
 first pass's run records. Rows C1 to C5 are its cases. The trunk's detailed
@@ -239,10 +239,14 @@ runs are named by their plusargs (``test=storm`` is the run
        182,000, and 345,000 synthesized cells are twice the estimate, not
        2.5 times.
      - high
-     - Not taken. The arithmetic of the size table is corrected, and the
-       corrected planned figure stands, because the requirements give every
-       cell count as an estimate and no unit is padded. The engine's units are recorded with their sizes from the
-       first synthesis, and ``INTERP_PIXELS`` stays at its least, 2.
+     - The engine's planned figure is the requirements' estimate of 16,000
+       cells. Its limit is twice that, 32,000, and the size check's bar is
+       1.5 times the limit, 48,000. The release's engine
+       synthesizes to 53,133 cells (50,394 of them logic) and misses the
+       bar. The lane's 49,038 cells pass its bar of 78,000 but are 1.9
+       times its estimate of 26,000, and the whole design's 347,000
+       synthesized cells are twice the estimate of 172,000 as placed. The
+       miss is listed in signoff/pending.
      - The size check at both levels (``signoff run --only size``), and
        the per-unit cell record (runs/top_cells.rst).
    * - C5

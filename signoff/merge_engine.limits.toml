@@ -3,9 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 26,000 cells of the top's own logic, corrected from
-# 16,000 after the first synthesis
-cells = 52000
+# twice the requirements' estimate of 16,000 cells for the top's own logic
+cells = 32000
 
 # top share of the 2% static drop, on VDD and VDDA
 [limits]

@@ -31,7 +31,7 @@ sign-off run again under the release bars (runs/release.rst).
 | Level | Release run's verdict | Open items |
 | --- | --- | --- |
 | `merge_lane` | SIGNOFF PASS (28 checks), and SIGNOFF PASS with `--release` | none |
-| `merge_engine` | SIGNOFF FAIL: 25 checks pass (drc, lvs, equiv, power, ir and routing among them); clocks and record fail, slack is open, and the electrical check failed only on a pending row that its pass made stale | setup, hold and output setup (slack); port skew (clocks); the recorded figures (record) |
+| `merge_engine` | SIGNOFF FAIL: 25 checks pass (drc, lvs, equiv, power, ir and routing among them); clocks and record fail, slack is open, and the electrical check failed only on a pending row that its pass made stale | setup, hold and output setup (slack); port skew (clocks); the recorded figures (record); the cell count, 53,133 against the size bar of 48,000 that the limits now set (size) |
 | Project checks | every check passes but flat timing | flat timing, with the top's own misses |
 
 Each open item of the top stands in [signoff/pending](signoff/pending)
@@ -106,7 +106,7 @@ unless the row names another run.
 | Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures |
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | |
 | Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | |
-| Cells, synthesized | lane 52,000 planned; engine's own 52,000 planned; 78,000 at most each | lane 49,038; engine 53,133 (50,394 logic cells) | |
+| Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | |
 | Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps |
 | Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps |
 | Top routed and extracted, before the ECO | 0 | -100.7 ps and -38.1 ps, 0 router markers | T17r: -56.2 ps and -33.1 ps at sign-off |
