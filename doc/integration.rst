@@ -574,6 +574,16 @@ The figures come from the testbench, whose reference cache returns each
 fill's first beat 20 to 60 cycles after the request, so they hold for a
 cache that answers as fast.
 
+They also hold only for content whose CTUs need few enough fill beats. With
+such a cache a CTU takes about 35,900 cycles plus 0.92 cycles for each beat
+of the distinct tiles that its CUs miss, as measured at the ports on
+near-uniform motion in B pictures (15,712 beats took 49,201 cycles, and
+35,968 beats 68,128). The 68,600 cycles therefore hold up to about 35,500
+such beats a CTU. Content that needs more misses the budget, and the frame
+time with it. In the case of :doc:`plan` (CTU budget), a B picture whose scale
+factors lie far from 1, CTU (1,14) needs 38,944 beats and takes 72,491
+cycles, and two frames take 36.6 million cycles against 35 million.
+
 What was run
 ------------
 

@@ -252,11 +252,12 @@ Bits ``[22:0]`` form the tile identifier that is also used on the lane ports.
 Fill beat
 ~~~~~~~~~
 
-The cache answers each request with exactly 32 beats, sent back to back in
-ascending beat order. The fills of different requests may come back in any
-order, but the beats of two fills never interleave. Beat ``b`` carries row
-``b >> 2`` of the tile and word ``b & 3`` of that row, where word ``w`` holds
-the twelve samples ``x = 48*tx + 12*w .. 48*tx + 12*w + 11``.
+The cache answers each request with exactly 32 beats in ascending beat
+order. It may leave cycles without a beat inside a fill, but no beat of
+another fill may come between them. The fills of different requests may
+come back in any order. Beat ``b`` carries row ``b >> 2`` of the tile and
+word ``b & 3`` of that row, where word ``w`` holds the twelve samples
+``x = 48*tx + 12*w .. 48*tx + 12*w + 11``.
 
 .. list-table:: ``ref_fill_data``
    :header-rows: 1
@@ -334,7 +335,8 @@ bits ``[95:93]``. Bits ``[92:70]`` are reserved.
    * - 5
      - collocated
      - collocated motion of one CU: ``mv0x`` and ``mv0y`` hold the collocated
-       vector; ``dir`` is 1 if it is available, else 0
+       vector, and ``dir`` must be 1 if it is available and 0 if not. The
+       other fields are ignored.
 
 For each CTU the motion-context block sends, in this order: one header, eight
 left records (rows 0 to 7), eight above records (columns 0 to 7), one
@@ -568,8 +570,9 @@ form frames of four.
 A node passes on unchanged every frame that is not a request addressed to
 it. For a request addressed to it, the node carries out the access and sends
 a response frame in its place, with the same node and address, the read data
-(or the written data), and the status. Frames leave a node in the order in
-which they entered. A node holds the frame, with its ready low, while an
+or, for a write, the data as received (0xFFFF written to ``PIC_WIDTH``
+answers 0xFFFF, while the register keeps 0x1FFF), and the status. Frames
+leave a node in the order in which they entered. A node holds the frame, with its ready low, while an
 access to a core-domain register is in progress. A frame addressed to node 7
 passes through every node unchanged.
 
@@ -582,7 +585,10 @@ passes through every node unchanged.
      - done
    * - 1
      - core in reset: the register is in the core domain, which is in reset
-       or has no clock; nothing was read or written, and the data is zero
+       or has no clock; nothing was read or written, and the data is zero.
+       While the core domain is in reset, every access to node 0 at address
+       0x10 and above and every access to nodes 1 to 6 completes with this
+       status, even where status 2 would apply otherwise.
    * - 2
      - no such register, or a write to a read-only register; nothing was
        written, and the data is zero
@@ -611,7 +617,10 @@ Registers of node 0
      - 0x1502
      - ``[3:0]`` reference divider, ``[14:8]`` feedback divider. A write is
        ignored (status 0) unless ``pll_reset`` is already 1. Reset only at
-       power-up.
+       power-up. You may use any dividers whose core clock, 100 MHz times
+       the feedback divider over the reference divider, is at most 1.05 GHz
+       and inside the PLL's output range. The engine also works at lower
+       core clocks, slower than ``clk_ring`` included.
    * - 0x02
      - ``RING_STATUS``
      - ring
@@ -663,7 +672,9 @@ Registers of node 0
      - ``CU_COUNT``
      - core
      - read-only
-     - results sent since reset, modulo 65536
+     - results put on the east port since reset, modulo 65536. A result
+       counts when ``md_valid`` rises with it, before mode decision takes
+       it.
    * - 0x19
      - ``FILL_COUNT``
      - core
@@ -673,7 +684,14 @@ Registers of node 0
      - ``ENGINE_STATUS``
      - core
      - read-only
-     - ``[0]`` ``order_error`` (sticky), ``[1]`` a CU is in progress
+     - ``[0]`` ``order_error`` (sticky), ``[1]`` a CU is in progress, from
+       its start until the last of its six lane costs is back
+
+``PIC_WIDTH``, ``PIC_HEIGHT``, ``SCALE_L0``, ``SCALE_L1`` and ``REF_CONFIG``
+may be written only between pictures, once mode decision has taken every
+result. A write to ``LAMBDA_MERGE``, ``LAMBDA_SKIP_LO`` or
+``LAMBDA_SKIP_HI`` may come at any time, and each CU then uses either the
+old or the new value of that register.
 
 Registers of nodes 1 to 6
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,7 +706,9 @@ Each lane has the same registers, all read-only and in the core domain.
      - Fields
    * - 0x00
      - ``LANE_STATUS``
-     - ``[0]`` a candidate is in hand, ``[1]`` waiting for a fill
+     - ``[0]`` a candidate is in hand, from its arrival until its cost
+       leaves the lane, ``[1]`` a stripe pass waits for a tile that is not
+       complete
    * - 0x01
      - ``CAND_COUNT``
      - candidates scored since reset, modulo 65536
@@ -736,7 +756,9 @@ Resets
      - The core domain of the engine and of all lanes is reset: candidate
        and list logic, history tables, neighbour stores, tile tags, fill
        state, counters and the core-domain registers. The ring domain and the
-       PLL keep running. The reset epoch advances by one.
+       PLL keep running. The reset epoch advances by one. Two pulses so close
+       that the second comes before the core domain leaves reset may
+       advance it once or twice.
    * - ``rst_ring_n`` low alone
      - The ring nodes of the engine and the lanes are reset and any frame in
        them is lost. The PLL control registers keep their values, so the PLL
@@ -809,7 +831,7 @@ Shared resources
        are served in the order they arrive.
    * - A fill for a slot whose tile a lane still reads
      - Cannot happen: a lane allocates a slot only among those whose tile is
-       not in the set of the candidate in hand.
+       not in the set of the candidate in hand and whose fill has completed.
    * - A fill beat and an interpolator read want the same bank in one cycle
      - The read wins. The beat waits in the write stage of its bank, and
        beats for the other banks move on. Behind the stages the lane has a

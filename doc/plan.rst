@@ -131,7 +131,10 @@ Each plane has a history table of five entries. After each evaluated CU the
 merge winner of that CU (the candidate of least merge cost) updates its
 plane's table: an identical entry is removed, or else the oldest entry if the
 table is full, and the winner is added as the newest. Both tables are
-emptied at reset and when a CTU header with CTU column 0 is taken. The merge
+emptied at reset and after a CTU header with CTU column 0 is taken, before
+the first CU of that CTU builds its list. The west port can take the header
+while earlier CUs are still in flight, and every CU before that first one
+still sees the tables with their entries. The merge
 winner, never the skip winner, also updates the neighbour store, so every
 later CU sees one defined motion for each earlier CU.
 
@@ -265,12 +268,14 @@ rectangle ``xInt - 3 .. xInt + S + 4`` by ``yInt - 3 .. yInt + S + 4`` (with
 ``i`` and ``j`` at 0). When a lane accepts a candidate it computes the set and
 sends a miss for each tile of the set that it does not hold, allocating slots
 in round-robin order over the 32 slots and skipping every slot whose tile
-belongs to the set. Slot allocation starts at slot 0 after a core reset.
+belongs to the set or whose fill has not completed. Slot allocation starts
+at slot 0 after a core reset.
 Misses go out by the columns of each list's own tile span (the first column
 of list 0, then the first column of list 1, then the second column of each
-list), and within a column by tile row from the top. The misses of a candidate, and so each
-lane's ``MISS_COUNT``, depend only on the candidates that the lane was given
-since the reset, never on timing.
+list), and within a column by tile row from the top. The misses of a
+candidate, and so each lane's ``MISS_COUNT``, depend on the candidates that
+the lane was given since the reset and also on when fills complete, because
+a slot whose fill is still open when allocation reaches it is skipped.
 A miss is marked late when its tile lies in the second tile column of its
 list and the first stripe does not read that column, that is unless
 ``(xInt - 3) mod 48`` is 38 or more. A stripe pass starts only when every tile
@@ -341,6 +346,34 @@ about 30,000 cycles a CTU, because each CU's tiles become known only when
 its candidates are issued, and the first tile column of every lane must be
 complete before its first stripe. The run record runs/bench_ctu_cycles.rst
 gives the measured figures.
+
+A CTU's time therefore follows the fill beats that it needs. Measured at the
+ports on twelve full CTUs of near-uniform motion in B pictures, with the
+cache answering each first beat in 20 to 60 cycles, a CTU takes about 35,900
+cycles plus 0.92 cycles for each beat of the distinct tiles that its CUs
+miss:
+
+.. list-table:: CTU time against fill volume
+   :header-rows: 1
+
+   * - Beats of distinct missed tiles
+     - Cycles
+   * - 15,712
+     - 49,201
+   * - 35,968
+     - 68,128
+
+The 68,600 cycles therefore hold up to about 35,500 such beats a CTU, and
+content that needs more misses the budget. Temporal candidates far from the
+spatial ones need more. In a B picture (``REF_CONFIG`` 0x10) 256 samples
+wide and 2160 tall, with vectors near (23, -49) in 1/16 sample (each
+component within 12), 30% of the neighbours bi-predicted, 5% unavailable
+and a collocated record near the same vector for 90% of the CUs,
+``SCALE_L0`` 0x116D (-14.6) and ``SCALE_L1`` 0x0E60 (14.4) put the temporal
+candidates about 50 samples from the others. CTU (1,14) then needs 38,944
+beats and takes 72,491 cycles from the last result of CTU (0,14) to its own
+last result. With scale factors near 1 the same motion takes 45,000 to
+50,000 cycles.
 
 Of the 17 CTU rows of a picture, 16 are full and the bottom row has CTUs of
 112 lines with 68 CUs each (12 x 1,024 + 56 x 256 = 26,624 cycles of

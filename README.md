@@ -77,6 +77,7 @@ Known weaknesses, besides the open items:
 - The hand-off SDCs source the sign-off command's `/opt/signoff/sdc.tcl`; the top's func Liberty has no arcs for the north, west and east interfaces (their clock starts inside the block), and there is no shift-mode Liberty.
 - The PLL's keep-out reaches 3.68 um outside the block's west and south edges (doc/integration.rst).
 - Power and IR figures rest on the typical-only SRAM model and are estimates.
+- The CTU budget misses on content whose CTUs need more than about 35,500 beats of distinct missed tiles, such as temporal candidates far from the spatial ones (doc/plan.rst, CTU budget).
 - `make signoff` takes longer than one working session (about 6 hours of steps for the top and 3 for its sign-off). The release run was resumed four times, and the top's sign-off was started three times: the machine's memory stopped the first and its disk the second (runs/release.rst).
 
 The RTL was frozen at commit fabdc8e. Two changes have followed it, each
@@ -98,7 +99,7 @@ unless the row names another run.
 | Bench on the RTL | every run passes | all pass at both levels (16 and 14 items); the top's runs took 50.2 s, over the 40 s past which the tool notes that gatesim and mutants slow down | |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%; engine 90% (27 of 30) and 100% | |
 | Coverage, lines and branches | 90% each | lane 99.65% and 99.02%; engine 99.75% and 99.30% | |
-| CTU cycles, slowest full CTU | 68,600 | 67,171 | |
+| CTU cycles, slowest full CTU | 68,600 | 67,171 on the bench's workload; the budget holds up to about 35,500 beats of distinct missed tiles a CTU, and content that needs more misses it (doc/plan.rst, CTU budget) | **Missed** at the ports on a B picture with `SCALE_L0` -14.6 and `SCALE_L1` 14.4: 72,491 cycles for CTU (1,14) with 38,944 beats, and 36.6 million cycles for two frames against 35 million |
 | Frame time, two frames with the row parity swapped | 17.5 million cycles a frame | 17,078,100 (the nine-row frame alone: 18,035,160) | |
 | History loop | 10 cycles | 9 | |
 | History write pending at a CU start | counted | 11 of 16 CU starts | |
