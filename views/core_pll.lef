@@ -153,8 +153,8 @@ MACRO core_pll
     END
   END VSS
 
-  # The M4 to M6 obstruction stops short of the north-east pin corner so that
-  # the pins can be reached by a via as well as along their own layer.
+  # M1 to M7 are blocked over the whole body, pins included. Each pin
+  # touches the body edge and is reached along its own layer from outside.
   OBS
     LAYER M1 ;
       RECT 0.000 0.000 40.000 48.000 ;
@@ -163,17 +163,11 @@ MACRO core_pll
     LAYER M3 ;
       RECT 0.000 0.000 40.000 48.000 ;
     LAYER M4 ;
-      RECT 0.000 0.000 40.000 40.800 ;
-      RECT 0.000 40.800 38.800 46.800 ;
-      RECT 0.000 46.800 37.000 48.000 ;
+      RECT 0.000 0.000 40.000 48.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 40.000 40.800 ;
-      RECT 0.000 40.800 38.800 46.800 ;
-      RECT 0.000 46.800 37.000 48.000 ;
+      RECT 0.000 0.000 40.000 48.000 ;
     LAYER M6 ;
-      RECT 0.000 0.000 40.000 40.800 ;
-      RECT 0.000 40.800 38.800 46.800 ;
-      RECT 0.000 46.800 37.000 48.000 ;
+      RECT 0.000 0.000 40.000 48.000 ;
     LAYER M7 ;
       RECT 0.000 0.000 40.000 48.000 ;
   END
