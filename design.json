@@ -103,7 +103,8 @@
       "+test=select +case=select",
       "+test=history +case=history",
       "+test=stalls +case=column +seed=1",
-      "+test=stalls +case=small +cus=6 +seed=2"
+      "+test=stalls +case=small +cus=6 +seed=2",
+      "+test=series +case=picture,reach,wide,tall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -98,7 +98,8 @@
       "+test=testmode +case=filter",
       "+test=select +case=select",
       "+test=stalls +case=column +seed=1",
-      "+test=stalls +case=small +cus=6 +seed=2"
+      "+test=stalls +case=small +cus=6 +seed=2",
+      "+test=series +case=picture,reach,wide,tall"
     ]
   },
   "spec": "doc/plan.rst",

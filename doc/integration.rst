@@ -44,7 +44,7 @@ spine. The channels between lanes are 11.664 um wide. A west strip
      - 64.368, 221.616 and 378.864 at y 308.340
      - MX
 
-The lane's outline is 145.584 x 203.818 um. In its own frame all 438
+The lane's outline is 145.584 x 203.818 um. In its own frame all 445
 signal pins lie on the north edge, on M3 and M5, and its VDD and VSS pins
 are its M6 straps. It blocks M1 to M6 and has a 1 um halo in the top. The
 engine routes its signals on M2 to M7 and crosses the lanes on M7 only.
@@ -432,8 +432,9 @@ slew of 48.6 and 30.6 ps against the 80 ps that its view allows.
 The reset and divider pins are driven from the PLL control registers on
 ``clk_ring``. The timer sees each as an endpoint without a check, because
 the view has none there, and you need none, since the pins change only
-while the PLL is held in reset. In the shift mode ``test_mode`` holds them
-at the reset ratio, 2 and 21, with the PLL in reset. ``clk_out`` has no arc
+while the PLL is held in reset. ``test_mode``, and the power-up reset from
+the moment both reset ports are low, hold them at the reset ratio, 2 and
+21, with the PLL in reset, whatever ``clk_ring`` does. ``clk_out`` has no arc
 in the view, so ``clk_core`` starts there with an ideal edge and a slew of
 0 ps, and the delay of the PLL's own output stage is in none of these
 figures. In the shift mode no clock is defined on ``clk_out`` and the clock
@@ -446,8 +447,9 @@ Both reset inputs are active low and asserted asynchronously. To start the
 block:
 
 #. Hold ``rst_core_n`` and ``rst_ring_n`` low together for at least the
-   time in the table below, with ``clk_ring`` running. This resets the PLL
-   control registers, so the PLL is held in reset with dividers 2 and 21.
+   time in the table below, with ``clk_ring`` running. The PLL is held in
+   reset with dividers 2 and 21 from the moment both are low, and the
+   ``clk_ring`` edges reset the PLL control registers to the same values.
    Set ``test_mode`` now if you are going to test.
 #. Release ``rst_ring_n``. The ring domain leaves reset four ``clk_ring``
    cycles later, and ``ring_in_ready`` rises.

@@ -224,30 +224,38 @@ Tile request
 
 A tile is 48 samples wide and 8 rows tall. Tile ``(tx, ty)`` of a reference
 picture holds the samples ``x = 48*tx .. 48*tx + 47`` and
-``y = 8*ty .. 8*ty + 7``. Sample positions outside the picture take the value
-of the nearest sample inside it (padding), which is the cache's job.
+``y = 8*ty .. 8*ty + 7``. A tile that lies partly or wholly above, below or
+beside the picture is requested as it is, and the engine never clamps a
+position to the picture. Sample positions outside the picture take the
+value of the nearest sample inside it (padding), which is the cache's job.
+``tx`` covers the samples -24,576 to 24,575 and ``ty`` the rows -16,384 to
+16,383. Both ranges hold every position that a 16-bit vector reaches from a
+CU of a picture up to 8,191 samples wide and tall.
 
-.. list-table:: ``ref_req_tile`` and the 23-bit tile identifier
+.. list-table:: ``ref_req_tile`` and the 25-bit tile identifier
    :header-rows: 1
 
    * - Bits
      - Field
    * - ``[9:0]``
-     - ``tx``, signed tile column
-   * - ``[19:10]``
-     - ``ty``, signed tile row
-   * - ``[21:20]``
+     - ``tx``, signed 10-bit tile column
+   * - ``[21:10]``
+     - ``ty``, signed 12-bit tile row
+   * - ``[23:22]``
      - reference index within the list
-   * - ``[22]``
+   * - ``[24]``
      - reference list (0 or 1)
-   * - ``[26:23]``
+   * - ``[28:25]``
      - tag: request tag, one of 16, free again after the fill's last beat
-   * - ``[30:27]``
+   * - ``[32:29]``
      - tag: reset epoch
-   * - ``[47:31]``
+   * - ``[47:33]``
      - reserved
 
-Bits ``[22:0]`` form the tile identifier that is also used on the lane ports.
+Bits ``[24:0]`` form the tile identifier that is also used on the lane ports.
+The identifier names no picture. The lanes drop every tile at each CTU
+header with CTU column 0 (:doc:`plan`, Tile cache), so no reset is needed
+between pictures.
 
 Fill beat
 ~~~~~~~~~
@@ -412,7 +420,7 @@ registered in the engine's spine.
      - out
      - clk_core
      - High while the lane is out of reset and has no candidate in hand.
-   * - ``cand_data[129:0]``
+   * - ``cand_data[132:0]``
      - in
      - clk_core
      - Candidate word (see `Candidate`_).
@@ -436,10 +444,10 @@ registered in the engine's spine.
      - in
      - clk_core
      - Credit-style ready from the engine's miss arbiter.
-   * - ``miss_tile[23:0]``
+   * - ``miss_tile[25:0]``
      - out
      - clk_core
-     - ``[22:0]`` tile identifier, ``[23]`` late: the candidate's first
+     - ``[24:0]`` tile identifier, ``[25]`` late: the candidate's first
        stripe does not read the tile.
    * - ``fill_valid``
      - in
@@ -453,7 +461,7 @@ registered in the engine's spine.
      - in
      - clk_core
      - This lane's bit of the fill's lane mask: store the beat.
-   * - ``fill_tile[22:0]``
+   * - ``fill_tile[24:0]``
      - in
      - clk_core
      - Tile identifier of the fill.
@@ -516,20 +524,27 @@ Candidate
 
    * - Bits
      - Field
-   * - ``[7:0]``
+   * - ``[8:0]``
      - CU column in the picture, in units of 16 samples
-   * - ``[15:8]``
+   * - ``[17:9]``
      - CU row in the picture, in units of 16 samples
-   * - ``[16]``
+   * - ``[18]``
      - CU size: 0 for 16x16, 1 for 32x32
-   * - ``[19:17]``
+   * - ``[21:19]``
      - merge index, 0 to 5
-   * - ``[89:20]``
+   * - ``[91:22]``
      - motion field
-   * - ``[105:90]``
+   * - ``[107:92]``
      - ``lambda_merge``, unsigned, 4 fraction bits
-   * - ``[129:106]``
+   * - ``[131:108]``
      - ``lambda_skip``, unsigned, 4 fraction bits
+   * - ``[132]``
+     - drop: 1 for the first CU after a CTU header with CTU column 0. The
+       lane drops every tile before it looks up this candidate's tiles
+       (:doc:`plan`, Tile cache).
+
+The 9-bit CU column and row give every CU position of a picture up to 8,191
+samples wide and tall.
 
 Lane flow control
 ~~~~~~~~~~~~~~~~~
@@ -749,9 +764,12 @@ Resets
    * - Event
      - Effect
    * - ``rst_core_n`` and ``rst_ring_n`` low together (power-up)
-     - Everything is reset, including the PLL control registers, so the PLL
-       is held in reset with its dividers at 2 and 21, and the reset epoch
-       returns to 0.
+     - Everything is reset, and the reset epoch returns to 0. The PLL pins
+       are held at ``reset`` 1 and dividers 2 and 21 from the moment both
+       are low, whatever ``clk_ring`` does, as they are in test mode. The
+       PLL control registers keep their values until ``clk_ring`` edges
+       reset them to the same values, and the pins follow the registers
+       again once the power-up reset is released on ``clk_ring``.
    * - ``rst_core_n`` low alone
      - The core domain of the engine and of all lanes is reset: candidate
        and list logic, history tables, neighbour stores, tile tags, fill
@@ -767,6 +785,10 @@ Resets
    * - ``pll_reset`` set, or loss of lock
      - The core clock may stop. The core domain is reset as by
        ``rst_core_n``.
+   * - A CTU header with CTU column 0 taken
+     - Before the first CU of that CTU, both history tables are emptied and
+       every lane drops its tiles (:doc:`plan`, History tables and Tile
+       cache).
 
 The core domain's reset is asserted asynchronously, at once, by
 ``rst_core_n`` low, by ``pll_reset`` and by loss of lock. While it is
@@ -832,6 +854,9 @@ Shared resources
    * - A fill for a slot whose tile a lane still reads
      - Cannot happen: a lane allocates a slot only among those whose tile is
        not in the set of the candidate in hand and whose fill has completed.
+   * - A fill is open when a CTU header with CTU column 0 is taken
+     - The fill lands in its slot before the lanes drop their tiles, and
+       no CU reads it after the drop (:doc:`plan`, Tile cache).
    * - A fill beat and an interpolator read want the same bank in one cycle
      - The read wins. The beat waits in the write stage of its bank, and
        beats for the other banks move on. Behind the stages the lane has a

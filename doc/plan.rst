@@ -265,21 +265,31 @@ the cache holds every candidate whole.
 
 For each list used, the candidate's tile set is every tile that meets the
 rectangle ``xInt - 3 .. xInt + S + 4`` by ``yInt - 3 .. yInt + S + 4`` (with
-``i`` and ``j`` at 0). When a lane accepts a candidate it computes the set and
-sends a miss for each tile of the set that it does not hold, allocating slots
-in round-robin order over the 32 slots and skipping every slot whose tile
-belongs to the set or whose fill has not completed. Slot allocation starts
-at slot 0 after a core reset.
+``i`` and ``j`` at 0), inside the picture or not. When a lane accepts a
+candidate it computes the set and sends a miss for each tile of the set that
+it does not hold, allocating slots in round-robin order over the 32 slots
+and skipping every slot whose tile belongs to the set or whose fill has not
+completed. Slot allocation starts at slot 0 after a core reset and after
+every drop (below).
 Misses go out by the columns of each list's own tile span (the first column
 of list 0, then the first column of list 1, then the second column of each
 list), and within a column by tile row from the top. The misses of a
 candidate, and so each lane's ``MISS_COUNT``, depend on the candidates that
-the lane was given since the reset and also on when fills complete, because
-a slot whose fill is still open when allocation reaches it is skipped.
+the lane was given since the last reset or drop and also on when fills
+complete, because a slot whose fill is still open when allocation reaches it
+is skipped.
 A miss is marked late when its tile lies in the second tile column of its
 list and the first stripe does not read that column, that is unless
 ``(xInt - 3) mod 48`` is 38 or more. A stripe pass starts only when every tile
 that it reads is complete.
+
+When the engine takes a CTU header with CTU column 0, it drops every tile,
+so that no tile of one picture is used for the next. The first CU of that
+CTU starts only once the miss arbiter holds no request. Before each lane
+looks up the tile set of its candidate for that CU, it waits until no fill
+of its own is open, then marks every slot empty and restarts allocation at
+slot 0. A CU therefore reads only tiles requested after the last such
+header, and no fill that was open at the drop lands in a slot after it.
 
 Each lane writes fill beats through one write stage per bank. A beat moves
 from the fill buffer into the stage of its bank when that stage is free, and
@@ -766,12 +776,12 @@ register and its copy through one gate, because the valid must fall in the
 cycle after the request is taken.
 
 The spine height follows from the wires that run along it. At the cut
-between the west and middle lane columns about 650 signals cross: the
-candidates of two lanes (260), their costs (134) and misses (46), one fill
-broadcast (151) and one source broadcast (21) for the facing pair, and the
+between the west and middle lane columns about 660 signals cross: the
+candidates of two lanes (266), their costs (134) and misses (50), one fill
+broadcast (153) and one source broadcast (21) for the facing pair, and the
 ring. The lanes block M1 to M6, so east-west wiring stays in the spine on
 M2, M4 and M6. M4 (48 nm pitch) and M6 (64 nm) give 36 tracks per um, and at
-half of them for these wires 650 signals need about 36 um. The top's own
+half of them for these wires 660 signals need about 36 um. The top's own
 logic at the spine's centre needs tracks of its own as well: the first
 global route of a 44 um spine overflowed on M2 and M4 there (run T8,
 runs/top_global_route.rst), and that of a 66 um spine with the second

@@ -307,6 +307,46 @@ class CaseData:
     traffic: list = field(default_factory=list)
     tiles: list = field(default_factory=list)
     reference: SyntheticReference = None
+    first_results: int = 0
+    second_tiles: list = field(default_factory=list)
+    second_reference: SyntheticReference = None
+
+
+def ctu_stream(scene, config, source, ctu_col, ctu_row, winners):
+    """Records and source beats of one CTU"""
+    gx0 = 8 * ctu_col
+    gy0 = 8 * ctu_row
+    records = [ctu_col | ctu_row << 8 | mm.KIND_HEADER << 93]
+
+    # Take left records from the left CTU's 16x16 winners where this case evaluated it
+    for row in range(8):
+        motion = scene.coded(gx0 - 1, gy0 + row)
+        winner = winners.get((ctu_col - 1, ctu_row, 7, row))
+        if winner is not None and scene.rng("left", gx0, gy0, row).random() < 0.8:
+            motion = winner
+        records.append(record(motion, mm.KIND_LEFT))
+    for column in range(8):
+        records.append(record(scene.coded(gx0 + column, gy0 - 1), mm.KIND_ABOVE))
+    records.append(record(scene.coded(gx0 + 8, gy0 - 1), mm.KIND_ABOVE_RIGHT))
+    records.append(record(scene.coded(gx0 - 1, gy0 - 1), mm.KIND_ABOVE_LEFT))
+
+    # Add collocated records and source beats
+    beats = []
+    for cu in mm.evaluated_units(config, ctu_col, ctu_row):
+        x0, y0 = cu.origin(ctu_col, ctu_row)
+        records.append(record(scene.collocated(cu, x0, y0), mm.KIND_COLLOCATED))
+        beats.extend(mm.block_to_beats(source.block(x0, y0, cu.size)))
+    return records, beats
+
+
+def table_tiles(reports):
+    """Every tile that a lane can request, and those that an over-read word pair can touch"""
+    tiles = set()
+    for report in reports:
+        for motion, _ in report.entries:
+            tiles.update(tt.candidate_tiles(motion, report.x0, report.y0, report.cu.size))
+            tiles.update(tt.overread_tiles(motion, report.x0, report.y0, report.cu.size))
+    return sorted(tiles)
 
 
 def run_case(spec):
@@ -322,29 +362,7 @@ def run_case(spec):
     winners = {}
 
     for ctu_col, ctu_row in spec.ctus:
-        gx0 = 8 * ctu_col
-        gy0 = 8 * ctu_row
-        records = [ctu_col | ctu_row << 8 | mm.KIND_HEADER << 93]
-
-        # Take left records from the left CTU's 16x16 winners where this case evaluated it
-        for row in range(8):
-            motion = scene.coded(gx0 - 1, gy0 + row)
-            winner = winners.get((ctu_col - 1, ctu_row, 7, row))
-            if winner is not None and scene.rng("left", gx0, gy0, row).random() < 0.8:
-                motion = winner
-            records.append(record(motion, mm.KIND_LEFT))
-        for column in range(8):
-            records.append(record(scene.coded(gx0 + column, gy0 - 1), mm.KIND_ABOVE))
-        records.append(record(scene.coded(gx0 + 8, gy0 - 1), mm.KIND_ABOVE_RIGHT))
-        records.append(record(scene.coded(gx0 - 1, gy0 - 1), mm.KIND_ABOVE_LEFT))
-
-        # Add collocated records and source beats
-        beats = []
-        for cu in mm.evaluated_units(config, ctu_col, ctu_row):
-            x0, y0 = cu.origin(ctu_col, ctu_row)
-            records.append(record(scene.collocated(cu, x0, y0), mm.KIND_COLLOCATED))
-            beats.extend(mm.block_to_beats(source.block(x0, y0, cu.size)))
-
+        records, beats = ctu_stream(scene, config, source, ctu_col, ctu_row, winners)
         for report in engine.run(records, beats):
             data.reports.append(report)
             data.traffic.append(tracker.process(report))
@@ -352,24 +370,14 @@ def run_case(spec):
                 winners[(ctu_col, ctu_row, report.cu.cx, report.cu.cy)] = report.winner
         data.records.extend(records)
         data.beats.extend(beats)
-
-    # Collect every tile that a lane can request, and those that an over-read word pair can touch
-    tiles = set()
-    for report in data.reports:
-        for motion, _ in report.entries:
-            tiles.update(tt.candidate_tiles(motion, report.x0, report.y0, report.cu.size))
-            tiles.update(tt.overread_tiles(motion, report.x0, report.y0, report.cu.size))
-    data.tiles = sorted(tiles)
+    data.tiles = table_tiles(data.reports)
     if engine.order_error:
         raise AssertionError(f"{spec.name}: record stream out of order")
     return data
 
 
 def tile_beats(reference, tile):
-    tx = mm.signed(tile, 10)
-    ty = mm.signed(tile >> 10, 10)
-    ref = tile >> 20 & 3
-    lst = tile >> 22 & 1
+    lst, ref, tx, ty = mm.tile_fields(tile)
     samples = reference.block(lst, ref, 48 * tx, 8 * ty, 48, 8)
     beats = []
     for beat in range(32):
@@ -1107,6 +1115,188 @@ def build_history():
     return data
 
 
+# Picture case: the same CTU in two pictures, with no reset between them
+
+def picture_spec():
+    # P picture with one reference, and a merge lambda of zero so that the distortion alone picks the merge winner
+    return CaseSpec("picture", 64, 64, qp=0, scale_l0=256, scale_l1=256, ref_config=0x00, ctus=[(0, 0), (0, 0)],
+                    texture_seed=20, lambda_pair=(0, 0x1000))
+
+
+class MixedReference:
+    """Samples of the old picture inside the given tiles, of the new one elsewhere"""
+
+    def __init__(self, old, new, tiles):
+        self.old = old
+        self.new = new
+        self.tiles = tiles
+
+    def block(self, lst, ref, x, y, width, height):
+        out = np.array(self.new.block(lst, ref, x, y, width, height))
+        for tile in self.tiles:
+            tile_lst, tile_ref, tx, ty = mm.tile_fields(tile)
+            top = max(y, 8 * ty)
+            bottom = min(y + height, 8 * ty + 8)
+            left = max(x, 48 * tx)
+            right = min(x + width, 48 * tx + 48)
+            if (tile_lst, tile_ref) == (lst, ref) and top < bottom and left < right:
+                out[top - y:bottom - y, left - x:right - x] = self.old.block(lst, ref, left, top, right - left,
+                                                                             bottom - top)
+        return out
+
+
+def stale_result(config, report, source, lanes, held, old, new):
+    """Result of a CU whose lanes predict from the tiles that they still hold of the old picture"""
+    merges = []
+    skips = []
+    for index, (motion, _) in enumerate(report.entries):
+        stale = held[lanes[index]] & set(tt.candidate_tiles(motion, report.x0, report.y0, report.cu.size))
+        prediction = mm.predict(MixedReference(old, new, stale), motion, report.x0, report.y0, report.cu.size)
+        difference = source - prediction
+        merges.append(mm.merge_cost(config, mm.satd(difference), index))
+        skips.append(mm.skip_cost(config, mm.sse(difference), index))
+    merge_index = mm.least(merges)
+    skip_index = mm.least(skips)
+    return mm.pack_result(report.ctu_col, report.ctu_row, report.cu, merge_index, skip_index, merges[merge_index],
+                          skips[skip_index], report.entries[merge_index][0].dir)
+
+
+def build_picture():
+    """CTU (0, 0) of one picture, then of the next with the same records and the next picture's samples"""
+    spec = picture_spec()
+    config = spec.config()
+    seeds = make_seeds(random.Random("picture/seeds"), config, (-1, -1, 4, 4), 3, pan=(0.4, -0.9), spread=12)
+    scene = Scene("picture", config, REF_OFFSETS, seeds)
+    engine = mm.MergeEngine(None, spec.config())
+    tracker = tt.TileTracker()
+    data = CaseData(spec, config)
+    pictures = []
+    for number in range(2):
+        reference = SyntheticReference(Texture(random.Random(f"picture/texture/{number}")), spec.width,
+                                       spec.height, REF_OFFSETS, (spec.texture_seed + number) * 1000)
+        source = Source(scene, reference, (spec.texture_seed + number) * 1000 + 999)
+        engine.reference = reference
+        held = [set(cache.slots) - {None} for cache in tracker.caches]
+        previous = tracker.previous
+        records, beats = ctu_stream(scene, config, source, 0, 0, {})
+        reports = list(engine.run(records, beats))
+        data.reports.extend(reports)
+        data.traffic.extend(tracker.process(report) for report in reports)
+        data.records.extend(records)
+        data.beats.extend(beats)
+        pictures.append((reference, source, reports, held, previous))
+
+    # Check that the lanes holding the first picture's tiles get the second picture's first CU wrong
+    (old, _, first_reports, _, _), (new, source, reports, held, previous) = pictures
+    report = reports[0]
+    lanes = tt.assign_lanes([motion for motion, _ in report.entries], previous)
+    stale = stale_result(config, report, source.block(report.x0, report.y0, report.cu.size), lanes, held, old, new)
+    hits = sum(1 for lane in range(tt.LANES) if held[lane] & set(tt.candidate_tiles(
+        report.entries[lanes.index(lane)][0], report.x0, report.y0, report.cu.size)))
+    print(f"picture: second picture's CU 0 gives merge index {report.merge_index} cost "
+          f"{report.merge_costs[report.merge_index]} from its own samples, and merge index {stale >> 24 & 7} cost "
+          f"{stale >> 30 & 0xFFFFFFFF} in lanes that keep the first picture's tiles ({hits} of {tt.LANES} lanes "
+          f"hold some)")
+    if stale == report.result:
+        raise AssertionError("picture: the first picture's tiles give the second picture's CU 0 the same result")
+
+    data.reference = old
+    data.tiles = table_tiles(first_reports)
+    data.first_results = len(first_reports)
+    data.second_reference = new
+    data.second_tiles = table_tiles(reports)
+    if engine.order_error:
+        raise AssertionError("picture: record stream out of order")
+    return data
+
+
+# Reach case: candidates below a 2160-line picture, past tile row 511
+
+REACH_ROW = 16
+REACH_ABOVE = 32640
+REACH_LEFT = 16000
+
+
+def build_reach():
+    """CTU (0, 16) whose B1 window covers tile rows 510 to 515 and whose A1 window lies wholly in the padding"""
+    spec = CaseSpec("reach", 64, 2160, qp=0, scale_l0=256, scale_l1=256, ref_config=0x00, ctus=[(0, REACH_ROW)],
+                    texture_seed=21, lambda_pair=(0x0100, 0x1000))
+    config = spec.config()
+    reference = SyntheticReference(Texture(random.Random("reach/texture")), spec.width, spec.height, REF_OFFSETS,
+                                   spec.texture_seed * 1000)
+    externals = [mm.Motion()] * 18
+    externals[1] = mm.Motion(mv0y=REACH_LEFT, dir=1)
+    externals[9] = mm.Motion(mv0y=REACH_ABOVE, dir=1)
+    records = [REACH_ROW << 8 | mm.KIND_HEADER << 93]
+    records.extend(record(motion, kind) for motion, kind in zip(externals, NEIGHBOUR_KINDS))
+
+    # Give every CU the picture's last row as its source, which any window wholly below the picture predicts exactly
+    last_row = reference.block(0, 0, 0, spec.height - 1, spec.width, 1)[0]
+    beats = []
+    for cu in mm.evaluated_units(config, 0, REACH_ROW):
+        x0, _ = cu.origin(0, REACH_ROW)
+        records.append(record(mm.Motion(), mm.KIND_COLLOCATED))
+        beats.extend(mm.block_to_beats(np.tile(last_row[x0:x0 + cu.size], (cu.size, 1))))
+
+    engine = mm.MergeEngine(reference, spec.config())
+    tracker = tt.TileTracker()
+    data = CaseData(spec, config, records=records, beats=beats, reference=reference)
+    for report in engine.run(records, beats):
+        data.reports.append(report)
+        data.traffic.append(tracker.process(report))
+    data.tiles = table_tiles(data.reports)
+
+    # Check the first result and the reach of B1
+    first = data.reports[0]
+    rows = [mm.tile_fields(tile)[3] for tile in tt.candidate_tiles(first.entries[0][0], first.x0, first.y0, 32)]
+    print(f"reach: CU 0 list {[kind for _, kind in first.entries]}, B1 reads tile rows {min(rows)} to {max(rows)}, "
+          f"merge index {first.merge_index} cost {first.merge_costs[first.merge_index]}, "
+          f"skip index {first.skip_index} cost {first.skip_costs[first.skip_index]}")
+    if (first.merge_index, first.merge_costs[0], first.skip_index, first.skip_costs[0]) != (0, 16, 0, 256) \
+            or max(rows) < 512:
+        raise AssertionError("reach: CU 0 does not tie at zero distortion with B1 past tile row 511")
+    return data
+
+
+# Wide and tall cases: CU positions past 4,095
+
+FAR_REACH = 256
+
+
+def wide_spec():
+    # CTU column 53 starts at x = 6784, and the picture ends 80 samples later
+    spec = CaseSpec("wide", 6864, 64, qp=30, scale_l0=256, scale_l1=256, ref_config=0x00, ctus=[(53, 0)],
+                    texture_seed=22)
+    config = spec.config()
+    seeds = make_seeds(random.Random("wide/seeds"), config, (423, 0, 429, 4), 4, pan=(3.7, -2.2), spread=9)
+    spec.scene = Scene("wide", config, REF_OFFSETS, seeds)
+    return spec
+
+
+def tall_spec():
+    # CTU row 33 starts at y = 4224, and the picture ends 155 rows later
+    spec = CaseSpec("tall", 64, 4379, qp=30, scale_l0=256, scale_l1=256, ref_config=0x00, ctus=[(0, 33)],
+                    texture_seed=23)
+    config = spec.config()
+    seeds = make_seeds(random.Random("tall/seeds"), config, (0, 263, 4, 272), 4, pan=(-2.6, 3.3), spread=9)
+    spec.scene = Scene("tall", config, REF_OFFSETS, seeds)
+    return spec
+
+
+def build_far(spec):
+    """A CTU past sample 4,095 whose candidates stay within 16 samples of their CUs"""
+    data = run_case(spec)
+    reach = max(abs(component) for report in data.reports for motion, _ in report.entries
+                for lst in motion.lists() for component in motion.vector(lst))
+    columns = sorted({mm.tile_fields(tile)[2] for tile in data.tiles})
+    rows = sorted({mm.tile_fields(tile)[3] for tile in data.tiles})
+    print(f"{spec.name}: vectors up to {reach / 16:.1f} samples, tile columns {columns[0]} to {columns[-1]}, "
+          f"tile rows {rows[0]} to {rows[-1]}")
+    if reach > FAR_REACH:
+        raise AssertionError(f"{spec.name}: a candidate vector reaches beyond 16 samples")
+    return data
+
+
 # Output
 
 def hex_lines(words, digits):
@@ -1119,6 +1309,15 @@ def kind_counts(reports):
         for _, kind in report.entries:
             counts[mm.kind_group(kind)] += 1
     return counts
+
+
+def ctu_slices(data):
+    """Each CTU header of the case with the indices of its reports"""
+    start = 0
+    for ctu in data.spec.ctus:
+        count = len(mm.evaluated_units(data.config, *ctu))
+        yield ctu, range(start, start + count)
+        start += count
 
 
 def summary_text(data, fill_beats):
@@ -1135,12 +1334,13 @@ def summary_text(data, fill_beats):
     lines.append(f"Case {spec.name}: {spec.width}x{spec.height} {picture} picture, QP {spec.qp} "
                  f"(lambda_merge {merge}, lambda_skip {skip}, 4 fraction bits), {references}")
     lines.append(f"Tiles in the table: {len(data.tiles)}")
+    if data.second_reference is not None:
+        lines.append(f"Second picture from result {data.first_results}, with {len(data.second_tiles)} tiles of its own")
     lines.append("")
     header = (f"{'CTU':>8} {'CUs':>4} {'spatial':>8} {'temporal':>8} {'history':>8} {'pairwise':>8} {'zero':>6} "
               f"{'misses':>7} {'distinct':>8} {'requests':>8} {'beats':>6} {'predict':>8} {'estimate':>8}")
     lines.append(header)
-    for ctu_col, ctu_row in spec.ctus:
-        indices = [n for n, report in enumerate(data.reports) if (report.ctu_col, report.ctu_row) == (ctu_col, ctu_row)]
+    for (ctu_col, ctu_row), indices in ctu_slices(data):
         reports = [data.reports[n] for n in indices]
         traffic = [data.traffic[n] for n in indices]
         counts = kind_counts(reports)
@@ -1201,21 +1401,22 @@ def write_case(data):
     beats = []
     for tile in data.tiles:
         beats.extend(tile_beats(data.reference, tile))
+    for tile in data.second_tiles:
+        beats.extend(tile_beats(data.second_reference, tile))
     fill_beats = sum(item.requests for item in data.traffic) * tt.FILL_BEATS
 
     # Find the slowest CTU by the cycle estimate
-    slowest = max(data.spec.ctus, key=lambda ctu: sum(
-        item.cycles for report, item in zip(data.reports, data.traffic) if (report.ctu_col, report.ctu_row) == ctu))
-    slowest_cus = sum(1 for report in data.reports if (report.ctu_col, report.ctu_row) == slowest)
-    meta = [len(config_words), len(data.records), len(data.beats), len(data.tiles), len(data.reports),
-            len(data.spec.ctus), fill_beats, slowest_cus]
+    slowest = max(ctu_slices(data), key=lambda ctu: sum(data.traffic[n].cycles for n in ctu[1]))
+    split = [data.first_results, len(data.tiles)] if data.second_reference is not None else [0, 0]
+    meta = [len(config_words), len(data.records), len(data.beats), len(data.tiles) + len(data.second_tiles),
+            len(data.reports), len(data.spec.ctus), fill_beats, len(slowest[1])] + split
 
     files = {
         "meta.hex": hex_lines(meta, 8),
         "config.hex": hex_lines(config_words, 6),
         "records.hex": hex_lines(data.records, 24),
         "source.hex": hex_lines(data.beats, 5),
-        "tile_ids.hex": hex_lines(data.tiles, 6),
+        "tile_ids.hex": hex_lines(data.tiles + data.second_tiles, 7),
         "tile_beats.hex": hex_lines(beats, 30),
         "results.hex": hex_lines([report.result for report in data.reports], 32),
         "lane_misses.hex": hex_lines(lane_miss_words(data.reports), 12),
@@ -1244,7 +1445,11 @@ def main():
                 ("select", build_select),
                 ("column", build_column),
                 ("filter", build_filter),
-                ("history", build_history)]
+                ("history", build_history),
+                ("picture", build_picture),
+                ("reach", build_reach),
+                ("wide", lambda: build_far(wide_spec())),
+                ("tall", lambda: build_far(tall_spec()))]
     total = 0
     for name, build in builders:
         print(f"{name}: building")

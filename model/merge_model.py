@@ -498,6 +498,7 @@ class CuReport:
     merge_index: int
     skip_index: int
     result: int
+    drop: bool = False
 
     @property
     def winner(self):
@@ -511,6 +512,7 @@ class MergeEngine:
         self.history = [[], []]
         self.stores = [NeighbourStore(4), NeighbourStore(8)]
         self.order_error = False
+        self.drop_pending = False
 
     def write_register(self, address, data):
         self.config.write(address, data)
@@ -522,8 +524,10 @@ class MergeEngine:
         return word
 
     def start_ctu(self, ctu_col):
+        # Empty the history tables at CTU column 0, where the lanes also drop every tile before the first CU
         if ctu_col == 0:
             self.history = [[], []]
+            self.drop_pending = True
         for store in self.stores:
             store.start_ctu()
 
@@ -550,7 +554,8 @@ class MergeEngine:
         report = CuReport(
             ctu_col, ctu_row, cu, x0, y0, entries, satds, sses, merges, skips, merge_index, skip_index,
             pack_result(ctu_col, ctu_row, cu, merge_index, skip_index, merges[merge_index], skips[skip_index],
-                        winner.dir))
+                        winner.dir), self.drop_pending)
+        self.drop_pending = False
 
         # Store the merge winner
         update_history(history, winner)
@@ -604,7 +609,12 @@ class TileReference:
 
 
 def tile_key(lst, ref, tx, ty):
-    return (tx & 0x3FF) | (ty & 0x3FF) << 10 | (ref & 3) << 20 | (lst & 1) << 22
+    return (tx & 0x3FF) | (ty & 0xFFF) << 10 | (ref & 3) << 22 | (lst & 1) << 24
+
+
+def tile_fields(tile):
+    """List, reference index, tile column and tile row of a 25-bit tile identifier"""
+    return tile >> 24 & 1, tile >> 22 & 3, signed(tile, 10), signed(tile >> 10, 12)
 
 
 def tile_from_beats(beats):
@@ -626,12 +636,22 @@ def check_case(folder):
     folder = Path(folder)
     ids = read_hex(folder / "tile_ids.hex")
     beats = read_hex(folder / "tile_beats.hex")
-    tiles = {tile_id: tile_from_beats(beats[32 * n:32 * n + 32]) for n, tile_id in enumerate(ids)}
-    engine = MergeEngine(TileReference(tiles))
+    meta = read_hex(folder / "meta.hex") + [0] * 10
+    split = meta[9] if meta[8] else len(ids)
+
+    # Serve the second tile table once the first picture's results are done
+    tables = [{}, {}]
+    for n, tile_id in enumerate(ids):
+        tables[n >= split][tile_id] = tile_from_beats(beats[32 * n:32 * n + 32])
+    engine = MergeEngine(TileReference(tables[0]))
     for word in read_hex(folder / "config.hex"):
         engine.write_register(word >> 16 & 0xFF, word & 0xFFFF)
     expected = read_hex(folder / "results.hex")
-    got = [report.result for report in engine.run(read_hex(folder / "records.hex"), read_hex(folder / "source.hex"))]
+    got = []
+    for report in engine.run(read_hex(folder / "records.hex"), read_hex(folder / "source.hex")):
+        got.append(report.result)
+        if meta[8] and len(got) == meta[8]:
+            engine.reference = TileReference(tables[1])
     mismatches = sum(1 for a, b in zip(got, expected) if a != b) + abs(len(got) - len(expected))
     print(f"{folder.name}: {len(got)} results computed, {len(expected)} expected, {mismatches} mismatches")
     return mismatches == 0

@@ -1,6 +1,7 @@
 """Reference model checks"""
 
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -9,6 +10,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import merge_model as mm  # noqa: E402
+import tiles as tt  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -137,7 +139,29 @@ def test_bottom_ctu_evaluates_68_cus():
     assert not engine.order_error
 
 
-@pytest.mark.parametrize("name", ["workload", "bottom", "small", "storm", "zero", "select", "column", "filter"])
+def test_tile_identifier_holds_rows_past_511():
+    for fields in [(1, 2, -3, 545), (0, 3, 511, -2048), (1, 0, -512, 2047)]:
+        tile = mm.tile_key(*fields)
+        assert tile >> 25 == 0
+        assert mm.tile_fields(tile) == fields
+
+
+def test_column_zero_header_drops_every_tile():
+    nobody = mm.Motion()
+    externals = mm.Externals([nobody] * 8, [nobody] * 8, nobody, nobody)
+    engine = mm.MergeEngine(RandomReference())
+    engine.start_ctu(0)
+    report = engine.evaluate(0, 0, mm.ctu_units()[0], externals, motion(40, -24), np.zeros((32, 32), dtype=np.int64))
+    assert report.drop
+    tracker = tt.TileTracker()
+    first = tracker.process(report).misses
+    assert sum(first) > 0
+    assert tracker.process(replace(report, drop=False)).misses == [0] * tt.LANES
+    assert tracker.process(report).misses == first
+
+
+@pytest.mark.parametrize("name", ["workload", "bottom", "small", "storm", "zero", "select", "column", "filter",
+                                  "history", "picture", "reach", "wide", "tall"])
 def test_committed_case_reproduces(name):
     folder = CASES / name
     if not folder.is_dir():

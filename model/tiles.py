@@ -194,6 +194,10 @@ class TileTracker:
         self.pointer = 0
 
     def process(self, report):
+        # Drop every tile and restart allocation at slot 0 for the first CU after a CTU header of column 0
+        if report.drop:
+            self.caches = [LaneCache() for _ in range(LANES)]
+
         motions = [motion for motion, _ in report.entries]
         lanes = assign_lanes(motions, self.previous)
         self.previous = list(zip(motions, lanes))

@@ -900,6 +900,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      - 0
      - as L11
      - :doc:`release`
+   * - B1
+     - merge_engine, merge_lane
+     - bench: the picture, reach, wide and tall cases and the PLL pin test, on the RTL before and after the tile drop and the wider fields
+     -
+     -
+     -
+     -
+     -
+     - lane 50,059 synthesized
+     - :doc:`picture_tiles`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

@@ -60,4 +60,16 @@ module core_pll (
 
   assign lock = (lock_count == 32) & ~hold;
 
+  // Show the pins to the testbench. The package's names are imported because Icarus takes no package
+  // variable on the left of an assignment.
+  import pll_stimulus_pkg::pin_reset;
+  import pll_stimulus_pkg::pin_div_ref;
+  import pll_stimulus_pkg::pin_div_fb;
+
+  always @(reset or div_ref or div_fb) begin
+    pin_reset = reset;
+    pin_div_ref = div_ref;
+    pin_div_fb = div_fb;
+  end
+
 endmodule

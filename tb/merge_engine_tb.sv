@@ -28,6 +28,7 @@ module merge_engine_tb;
   localparam int LANE_MISSES = 8'h02;
   localparam int LANE_FILLS = 8'h03;
   localparam int SLOW_DIV = 16'h0403;
+  localparam int SCAN_DIV = 16'h7f01;
   localparam real CORE_RESET_MIN_NS = 10.0;
 
   // Engine ports
@@ -73,19 +74,21 @@ module merge_engine_tb;
   int     seed;
   real    ref_period;
   real    ring_period;
+  bit     ring_running;
   real    scan_period;
   bit     scan_running;
   real    watchdog_ns;
   longint stall_cycles;
 
   // Case data
-  logic [31:0]  meta [0:7];
+  logic [31:0]  meta [0:9];
   logic [23:0]  config_word [0:CONFIG_LIMIT-1];
   int           config_count;
   int           record_count;
   int           source_count;
   int           tile_count;
   int           result_count;
+  int           picture_results;
   logic [47:0]  lane_misses [0:2*RESULT_LIMIT-1];
   int           records_sent_per_pass;
   int           source_sent_per_pass;
@@ -103,6 +106,9 @@ module merge_engine_tb;
   bit     ring_ready_seen;
   int     ring_release_edges;
   int     width_value;
+  bit     pll_pins_armed = 1'b0;
+  logic   second_picture;
+  string  series_cases [$];
 
   merge_engine dut (
     .clk_ref          (clk_ref),
@@ -148,6 +154,7 @@ module merge_engine_tb;
     .clk            (clk_core_out),
     .rst_n          (rst_core_out_n),
     .cycle          (cycle),
+    .picture        (second_picture),
     .ref_req_valid  (ref_req_valid),
     .ref_req_ready  (ref_req_ready),
     .ref_req_tile   (ref_req_tile),
@@ -235,10 +242,11 @@ module merge_engine_tb;
   initial begin
     clk_ring = 1'b0;
     ring_period = 10.0;
+    ring_running = 1'b1;
     #1.3;
     forever begin
       #(ring_period / 2.0);
-      clk_ring = ~clk_ring;
+      clk_ring = ring_running ? ~clk_ring : 1'b0;
     end
   end
 
@@ -260,6 +268,52 @@ module merge_engine_tb;
 
   always @(posedge clk_core_out)
     cycle <= cycle + 1;
+
+  // Serve the second picture's tiles once every result of the first has been taken
+  assign second_picture = picture_results > 0 && u_check.received % result_count >= picture_results;
+
+  // Judge the PLL pins from the first ring clock edge under both resets, where the registers behind them have
+  // been reset whatever their start state
+  always @(posedge clk_ring)
+    if (!rst_core_n && !rst_ring_n && !pll_pins_armed) begin
+      #1;
+      pll_pins_armed = 1'b1;
+    end
+
+  function automatic string pll_pins();
+    return $sformatf("reset %b, div_ref %0d, div_fb %0d", pll_stimulus_pkg::pin_reset, pll_stimulus_pkg::pin_div_ref,
+                     pll_stimulus_pkg::pin_div_fb);
+  endfunction
+
+  function automatic void check_pll_held(string when);
+    if (pll_stimulus_pkg::pin_reset !== 1'b1 || pll_stimulus_pkg::pin_div_ref !== 4'd2 || pll_stimulus_pkg::pin_div_fb !== 7'd21)
+      fail($sformatf("PLL pins %s %s, expected reset 1, div_ref 2, div_fb 21", pll_pins(), when));
+  endfunction
+
+  // Both resets low hold the PLL in reset at 2 and 21 at once, and the dividers change only while it is held.
+  // A change together with the rise of reset is accepted, because both resets falling while the PLL runs at
+  // another ratio must set reset and the dividers at once. Each change is judged 1 ps later, so that a
+  // zero-delay glitch of a netlist does not count.
+  logic       pll_reset_before;
+  logic [3:0] pll_ref_before;
+  logic [6:0] pll_fb_before;
+
+  always @(pll_stimulus_pkg::pin_reset or pll_stimulus_pkg::pin_div_ref or pll_stimulus_pkg::pin_div_fb
+           or rst_core_n or rst_ring_n) begin
+    #0.001;
+    if (pll_pins_armed) begin
+      if ((pll_stimulus_pkg::pin_div_ref !== pll_ref_before || pll_stimulus_pkg::pin_div_fb !== pll_fb_before)
+          && pll_stimulus_pkg::pin_reset !== 1'b1)
+        fail($sformatf("PLL dividers changed from %0d and %0d to %0d and %0d, with reset %b before and %b after",
+                       pll_ref_before, pll_fb_before, pll_stimulus_pkg::pin_div_ref, pll_stimulus_pkg::pin_div_fb,
+                       pll_reset_before, pll_stimulus_pkg::pin_reset));
+      if (!rst_core_n && !rst_ring_n)
+        check_pll_held("with both resets low");
+    end
+    pll_reset_before = pll_stimulus_pkg::pin_reset;
+    pll_ref_before = pll_stimulus_pkg::pin_div_ref;
+    pll_fb_before = pll_stimulus_pkg::pin_div_fb;
+  end
 
   // Arm the core checks at the first core clock edge after rst_core_n has
   // been held low for its minimum length. Until then the engine's release
@@ -736,7 +790,7 @@ module merge_engine_tb;
     if (!$value$plusargs("case_dir=%s", case_path))
       case_path = "tests/cases";
     case_path = {case_path, "/", case_name, "/"};
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 10; i++)
       meta[i] = 0;
     $readmemh({case_path, "meta.hex"}, meta);
     config_count = meta[0];
@@ -744,8 +798,12 @@ module merge_engine_tb;
     source_count = meta[2];
     tile_count = meta[3];
     result_count = meta[4];
+    picture_results = meta[8];
     note($sformatf("case %s: %0d config writes, %0d records, %0d source beats, %0d tiles, %0d results, %0d CTUs",
                    case_name, config_count, record_count, source_count, tile_count, result_count, meta[5]));
+    if (picture_results > 0)
+      note($sformatf("case %s: the second picture's %0d tiles are served once %0d results have been taken",
+                     case_name, tile_count - meta[9], picture_results));
     if (result_count == 0 || record_count == 0) begin
       fail($sformatf("case %s is empty or missing", case_name));
       return;
@@ -759,7 +817,8 @@ module merge_engine_tb;
     void'(u_source.load({case_path, "source.hex"}, source_count));
     void'(u_check.load({case_path, "results.hex"}, result_count));
     load_lane_misses();
-    void'(u_cache.load({case_path, "tile_ids.hex"}, {case_path, "tile_beats.hex"}, tile_count));
+    void'(u_cache.load({case_path, "tile_ids.hex"}, {case_path, "tile_beats.hex"}, tile_count,
+                       picture_results > 0 ? int'(meta[9]) : 0));
 
     // Shorten the case to its first CTUs or CUs when asked
     records_sent_per_pass = record_count;
@@ -1531,11 +1590,78 @@ module merge_engine_tb;
     ring_check(0, ENGINE_STATUS, 0);
   endtask
 
+  // Write the dividers while PLL_CTRL holds the PLL in reset, then clear PLL_CTRL
+  task automatic pll_start(input int dividers);
+    expect_frame(OP_READ, 0, PLL_CTRL, 0, 0, 1, 16'hffff);
+    expect_frame(OP_WRITE, 0, PLL_DIV, dividers, 0, 0, 0);
+    expect_frame(OP_READ, 0, PLL_DIV, 0, 0, dividers, 16'hffff);
+    expect_frame(OP_WRITE, 0, PLL_CTRL, 0, 0, 0, 0);
+    expect_frame(OP_READ, 0, PLL_CTRL, 0, 0, 0, 16'hffff);
+    run_expected();
+    if (test_mode)
+      check_pll_held("in test mode with PLL_CTRL 0");
+    else if (pll_stimulus_pkg::pin_reset !== 1'b0 || pll_stimulus_pkg::pin_div_ref !== 4'(dividers)
+             || pll_stimulus_pkg::pin_div_fb !== 7'(dividers >> 8))
+      fail($sformatf("PLL pins %s after PLL_DIV %04h and PLL_CTRL 0", pll_pins(), dividers));
+  endtask
+
+  // Release both resets, start the PLL and stop just after a ring clock edge
+  task automatic restart_pll(int dividers);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    pll_start(dividers);
+    @(posedge clk_ring);
+    #2;
+  endtask
+
+  // PLL pins once both resets are low, with the ring clock running, stopped, and at the end of test mode.
+  // Dividers 1 and 127 would make a 12.7 GHz core clock, so they are written in test mode alone, where the
+  // PLL stays in reset; the functional steps use the ring test's slow ratio.
+  task automatic test_pll_pins();
+    core_reset_allowed = 1'b1;
+    u_cache.epoch_restart = 1'b1;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #50;
+
+    // Take both resets between ring clock edges
+    note("pll: both resets between ring clock edges, PLL running at dividers 3 and 4");
+    restart_pll(SLOW_DIV);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #50;
+    check_pll_held("50 ns after both resets fell");
+
+    // Take them with the ring clock stopped, as at power-on
+    note("pll: both resets with clk_ring stopped");
+    restart_pll(SLOW_DIV);
+    ring_running = 1'b0;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #200;
+    check_pll_held("200 ns after both resets fell, with clk_ring stopped");
+    ring_running = 1'b1;
+    #50;
+
+    // Leave test mode 0.5 ns after both resets fall, before the next ring clock edge
+    note("pll: test_mode falls 0.5 ns after both resets, with PLL_CTRL 0 and dividers 1 and 127");
+    test_mode = 1'b1;
+    #50;
+    restart_pll(SCAN_DIV);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #0.5;
+    test_mode = 1'b0;
+    #50;
+    check_pll_held("50 ns after test_mode fell");
+  endtask
+
   // Test mode under both resets, then a normal run
   task automatic test_testmode();
     int value;
     int edges;
     set_traffic("quiet");
+    test_pll_pins();
     core_reset_allowed = 1'b1;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -1867,6 +1993,29 @@ module merge_engine_tb;
     end_checks();
   endtask
 
+  // Short cases one after another, each from a power-up
+  task automatic test_series();
+    foreach (series_cases[i]) begin
+      if (i > 0) begin
+        stop_traffic();
+        case_name = series_cases[i];
+        load_case();
+      end
+      note($sformatf("series: case %s, %0d of %0d", case_name, i + 1, series_cases.size()));
+      test_plain("quiet");
+    end
+  endtask
+
+  function automatic void split_cases(string names);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        series_cases.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   // Run
 
   initial begin
@@ -1906,6 +2055,10 @@ module merge_engine_tb;
     endcase
     if ($value$plusargs("case=%s", case_name))
       ;
+    if (test_name == "series") begin
+      split_cases(case_name);
+      case_name = series_cases[0];
+    end
     watchdog_ns = test_name == "resets" || test_name == "storm" ? 3.0e6 : 1.5e6;
     note($sformatf("test %s, case %s, seed %0d", test_name, case_name, seed));
     load_case();
@@ -1928,6 +2081,7 @@ module merge_engine_tb;
         "history": test_history();
         "ring": test_ring();
         "testmode": test_testmode();
+        "series": test_series();
         "resets": test_resets();
         default: fail($sformatf("unknown test %s", test_name));
       endcase

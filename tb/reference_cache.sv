@@ -6,6 +6,7 @@ module reference_cache #(
   input  logic         clk,
   input  logic         rst_n,
   input  longint       cycle,
+  input  logic         picture,
   input  logic         ref_req_valid,
   output logic         ref_req_ready,
   input  logic [47:0]  ref_req_tile,
@@ -15,19 +16,25 @@ module reference_cache #(
 );
   import bench_pkg::*;
 
+  // Tile row width of ref_req_tile. Tiles are named in the 25-bit form of the case files, whatever the request
+  // layout, and the request tag follows the identifier.
+  localparam int ROW_BITS = 12;
+  localparam int TAG_AT = 13 + ROW_BITS;
+
   typedef struct {
-    logic [22:0] tile;
+    logic [24:0] tile;
     logic [7:0]  tag;
     longint      due;
     bit          stale;
     int          index;
   } fill_t;
 
-  logic [22:0]  tile_id   [0:TILE_LIMIT-1];
+  logic [24:0]  tile_id   [0:TILE_LIMIT-1];
   logic [119:0] tile_beat [0:32*TILE_LIMIT-1];
   int           tile_count;
-  int           tile_slot [bit [22:0]];
-  int           requested [bit [22:0]];
+  int           tile_slot [bit [24:0]];
+  int           second_slot [bit [24:0]];
+  int           requested [bit [24:0]];
 
   fill_t pending [$];
   fill_t current;
@@ -84,12 +91,19 @@ module reference_cache #(
   assign ref_fill_valid = offer & rst_n;
   assign ref_fill_data = word;
 
-  function automatic string tile_name(logic [22:0] tile);
-    return $sformatf("tile (%0d,%0d) list %0d ref %0d", $signed(tile[9:0]), $signed(tile[19:10]), tile[22], tile[21:20]);
+  function automatic string tile_name(logic [24:0] tile);
+    return $sformatf("tile (%0d,%0d) list %0d ref %0d", $signed(tile[9:0]), $signed(tile[21:10]), tile[24], tile[23:22]);
   endfunction
 
-  // Read the case's tile table
-  function automatic int load(string id_path, string beat_path, int count);
+  // Name the requested tile as the case files do
+  function automatic logic [24:0] request_tile(logic [47:0] request);
+    logic signed [11:0] row;
+    row = $signed(request[10 +: ROW_BITS]);
+    return {request[12 + ROW_BITS], request[10 + ROW_BITS +: 2], row, request[9:0]};
+  endfunction
+
+  // Read the case's tile table; from first_count on the tiles belong to the second picture
+  function automatic int load(string id_path, string beat_path, int count, int first_count);
     if (count > TILE_LIMIT) begin
       fail($sformatf("reference cache: %0d tiles do not fit in %0d", count, TILE_LIMIT));
       return 0;
@@ -97,8 +111,12 @@ module reference_cache #(
     $readmemh(id_path, tile_id, 0);
     $readmemh(beat_path, tile_beat, 0);
     tile_slot.delete();
+    second_slot.delete();
     for (int i = 0; i < count; i++)
-      tile_slot[tile_id[i]] = i;
+      if (first_count > 0 && i >= first_count)
+        second_slot[tile_id[i]] = i;
+      else
+        tile_slot[tile_id[i]] = i;
     tile_count = count;
     return count;
   endfunction
@@ -107,7 +125,7 @@ module reference_cache #(
     return {3'b000, fill.tag, 5'(index), tile_beat[32 * fill.index + index]};
   endfunction
 
-  function automatic bit outstanding_tile(logic [22:0] tile);
+  function automatic bit outstanding_tile(logic [24:0] tile);
     if (active && !current.stale && current.tile == tile)
       return 1'b1;
     foreach (pending[i])
@@ -145,23 +163,29 @@ module reference_cache #(
 
   function automatic void take_request(logic [47:0] request);
     fill_t fill;
-    fill.tile = request[22:0];
-    fill.tag = request[30:23];
+    fill.tile = request_tile(request);
+    fill.tag = request[TAG_AT +: 8];
     fill.stale = 1'b0;
     fill.due = cycle + random_range(latency_min, latency_max);
-    if (request[47:31] != 0)
+    if (request >> (TAG_AT + 8) != 0)
       fail($sformatf("tile request %h has reserved bits set", request));
     if (int'(fill.tag[7:4]) != expected_epoch)
       fail($sformatf("tile request for %s carries epoch %0d, expected %0d", tile_name(fill.tile), fill.tag[7:4], expected_epoch));
-    if (!tile_slot.exists(fill.tile)) begin
+
+    // Serve the picture of the moment of the request
+    if (!picture && !tile_slot.exists(fill.tile)) begin
       fail($sformatf("request for %s, which is not in the case's tile table", tile_name(fill.tile)));
+      return;
+    end
+    if (picture && !second_slot.exists(fill.tile)) begin
+      fail($sformatf("request for %s, which is not in the case's tile table of the second picture", tile_name(fill.tile)));
       return;
     end
     if (outstanding_tile(fill.tile))
       fail($sformatf("second request for %s while its first is still outstanding", tile_name(fill.tile)));
     if (outstanding_tag(fill.tag))
       fail($sformatf("request tag %h reused while a fill with that tag is outstanding", fill.tag));
-    fill.index = tile_slot[fill.tile];
+    fill.index = picture ? second_slot[fill.tile] : tile_slot[fill.tile];
     if (requested.exists(fill.tile)) begin
       requested[fill.tile]++;
       repeats++;

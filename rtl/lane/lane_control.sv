@@ -7,20 +7,22 @@ module lane_control (
 
   // Candidate register
   input  logic         cand_full,
-  input  logic [129:0] cand_data,
+  input  logic [132:0] cand_data,
   output logic         cand_clear,
 
   // Tile set request
   output logic         set_start,
+  output logic         set_drop,
   output logic [1:0]   set_used,
   output logic [3:0]   set_ref,
   output logic [19:0]  set_column,
   output logic [1:0]   set_two_columns,
   output logic [1:0]   set_straddle,
-  output logic [19:0]  set_row,
+  output logic [23:0]  set_row,
   output logic [5:0]   set_row_count,
   output logic [5:0]   set_rows_read,
   input  logic         walk_busy,
+  input  logic         fills_open,
   input  logic [3:0]   column_complete,
 
   // Pass commands
@@ -47,8 +49,8 @@ module lane_control (
 );
 
   // Candidate fields
-  logic [7:0]       cu_column;
-  logic [7:0]       cu_row;
+  logic [8:0]       cu_column;
+  logic [8:0]       cu_row;
   logic             size32;
   logic [1:0][15:0] mv_x;
   logic [1:0][15:0] mv_y;
@@ -58,19 +60,20 @@ module lane_control (
   logic             first_list;
   logic             second_list;
 
-  assign cu_column = cand_data[7:0];
-  assign cu_row = cand_data[15:8];
-  assign size32 = cand_data[16];
-  assign merge_idx = cand_data[19:17];
-  assign mv_x[0] = cand_data[35:20];
-  assign mv_y[0] = cand_data[51:36];
-  assign mv_x[1] = cand_data[67:52];
-  assign mv_y[1] = cand_data[83:68];
-  assign ref_index[0] = cand_data[85:84];
-  assign ref_index[1] = cand_data[87:86];
-  assign direction = cand_data[89:88];
-  assign lambda_merge = cand_data[105:90];
-  assign lambda_skip = cand_data[129:106];
+  assign cu_column = cand_data[8:0];
+  assign cu_row = cand_data[17:9];
+  assign size32 = cand_data[18];
+  assign merge_idx = cand_data[21:19];
+  assign mv_x[0] = cand_data[37:22];
+  assign mv_y[0] = cand_data[53:38];
+  assign mv_x[1] = cand_data[69:54];
+  assign mv_y[1] = cand_data[85:70];
+  assign ref_index[0] = cand_data[87:86];
+  assign ref_index[1] = cand_data[89:88];
+  assign direction = cand_data[91:90];
+  assign lambda_merge = cand_data[107:92];
+  assign lambda_skip = cand_data[131:108];
+  assign set_drop = cand_data[132];
 
   // A candidate with dir 0 never reaches a lane; take it as list 0
   assign bi = (direction == 2'd3);
@@ -95,7 +98,7 @@ module lane_control (
   assign dividing = (state == CONTROL_DIVIDE);
 
   // Capture the vertical origin (y0 + mv >> 4) - 3 and the phases
-  logic [1:0][13:0] origin_y;
+  logic [1:0][14:0] origin_y;
   logic [1:0][3:0]  frac_x;
   logic [1:0][3:0]  frac_y;
   logic             origin_clock;
@@ -107,15 +110,19 @@ module lane_control (
     .gated_clk   (origin_clock)
   );
 
+  // Low bits of the origin, which the passes count rows in
+  logic [1:0][13:0] origin_row;
+
   for (genvar list = 0; list < 2; list++) begin : g_origin
     logic [15:0] vector_x;
     logic [15:0] vector_y;
 
     assign vector_x = mv_x[list];
     assign vector_y = mv_y[list];
+    assign origin_row[list] = origin_y[list][13:0];
 
     always_ff @(posedge origin_clock) begin
-      origin_y[list] <= {2'b00, cu_row, 4'b0000} + {{2{vector_y[15]}}, vector_y[15:4]} - 14'd3;
+      origin_y[list] <= {2'b00, cu_row, 4'b0000} + {{3{vector_y[15]}}, vector_y[15:4]} - 15'd3;
       frac_x[list] <= vector_x[3:0];
       frac_y[list] <= vector_y[3:0];
     end
@@ -153,7 +160,7 @@ module lane_control (
     assign remainder[list] = dividend[list][3:0] - 4'(quotient[list][1:0] * 4'd12);
 
     always_ff @(posedge dividend_clock) begin
-      dividend[list] <= {2'b00, cu_column, 4'b0000} + {{2{vector_x[15]}}, vector_x[15:4]} + 14'd2061;
+      dividend[list] <= {1'b0, cu_column, 4'b0000} + {{2{vector_x[15]}}, vector_x[15:4]} + 14'd2061;
     end
 
     always_ff @(posedge quotient_clock) begin
@@ -185,7 +192,7 @@ module lane_control (
   for (genvar list = 0; list < 2; list++) begin : g_word
     logic [11:0] first_word;
     logic [11:0] current_word;
-    logic [13:0] current_origin_y;
+    logic [14:0] current_origin_y;
 
     assign first_word = {1'b0, quotient[list]} - 12'd172;
     assign current_word = word[list];
@@ -219,14 +226,16 @@ module lane_control (
     // The first stripe reads into the second tile column
     assign set_straddle[list] = (current_word[1:0] == 2'd3) & (offset[list] >= 4'd2);
     assign set_column[10*list +: 10] = tile_column[list];
-    assign set_row[10*list +: 10] = current_origin_y[12:3];
+    assign set_row[12*list +: 12] = current_origin_y[14:3];
     assign set_row_count[3*list +: 3] = (size32 ? 3'd5 : 3'd3) + 3'(current_origin_y[2:0] != 3'd0);
     assign set_rows_read[3*list +: 3] = (size32 ? 3'd5 : 3'd3) + 3'(current_origin_y[2:0] > 3'd1);
     assign set_ref[2*list +: 2] = ref_index[list];
   end
 
   assign set_used = bi ? 2'b11 : (first_list ? 2'b10 : 2'b01);
-  assign set_start = (state == CONTROL_START) & ~walk_busy;
+  // A candidate that drops the tiles waits until no fill is open, so that
+  // no earlier fill lands in a slot after the drop
+  assign set_start = (state == CONTROL_START) & ~walk_busy & (~set_drop | ~fills_open);
 
   // Tiles read by the loaded command
   logic       near_column;
@@ -328,7 +337,7 @@ module lane_control (
     pass_list <= command_list;
     pass_word <= word[command_list];
     pass_offset <= offset[command_list];
-    pass_row <= origin_y[command_list];
+    pass_row <= origin_row[command_list];
     pass_frac_x <= frac_x[command_list];
     pass_frac_y <= frac_y[command_list];
     pass_size32 <= size32;

@@ -12,7 +12,7 @@ module merge_lane (
   // Candidate
   input  logic         cand_valid,
   output logic         cand_ready,
-  input  logic [129:0] cand_data,
+  input  logic [132:0] cand_data,
 
   // Source samples
   input  logic         src_valid,
@@ -22,13 +22,13 @@ module merge_lane (
   // Tile misses
   output logic         miss_valid,
   input  logic         miss_ready,
-  output logic [23:0]  miss_tile,
+  output logic [25:0]  miss_tile,
 
   // Tile fills
   input  logic         fill_valid,
   output logic         fill_ready,
   input  logic         fill_keep,
-  input  logic [22:0]  fill_tile,
+  input  logic [24:0]  fill_tile,
   input  logic [4:0]   fill_beat,
   input  logic [119:0] fill_data,
 
@@ -69,7 +69,7 @@ module merge_lane (
 
   // Candidate register
   logic         cand_full;
-  logic [129:0] cand_word;
+  logic [132:0] cand_word;
   logic         cand_clear;
   logic         cand_take;
   logic         cand_clock;
@@ -126,7 +126,7 @@ module merge_lane (
   logic [124:0] fill_head;
   logic         fill_pop;
   logic         fill_stored;
-  logic [22:0]  fill_start_tile;
+  logic [24:0]  fill_start_tile;
 
   lane_fifo #(
     .WIDTH    (125),
@@ -173,7 +173,7 @@ module merge_lane (
   // Miss and cost port registers
   logic        miss_ready_seen;
   logic        miss_send;
-  logic [23:0] miss_next_tile;
+  logic [25:0] miss_next_tile;
   logic        cost_done;
   logic [66:0] cost_result;
 
@@ -217,15 +217,17 @@ module merge_lane (
 
   // Control
   logic         set_start;
+  logic         set_drop;
   logic [1:0]   set_used;
   logic [3:0]   set_ref;
   logic [19:0]  set_column;
   logic [1:0]   set_two_columns;
   logic [1:0]   set_straddle;
-  logic [19:0]  set_row;
+  logic [23:0]  set_row;
   logic [5:0]   set_row_count;
   logic [5:0]   set_rows_read;
   logic         walk_busy;
+  logic         fills_open;
   logic [3:0]   column_complete;
   logic         pass_valid;
   logic         pass_ready;
@@ -252,6 +254,7 @@ module merge_lane (
     .cand_data         (cand_word),
     .cand_clear        (cand_clear),
     .set_start         (set_start),
+    .set_drop          (set_drop),
     .set_used          (set_used),
     .set_ref           (set_ref),
     .set_column        (set_column),
@@ -261,6 +264,7 @@ module merge_lane (
     .set_row_count     (set_row_count),
     .set_rows_read     (set_rows_read),
     .walk_busy         (walk_busy),
+    .fills_open        (fills_open),
     .column_complete   (column_complete),
     .pass_valid        (pass_valid),
     .pass_ready        (pass_ready),
@@ -293,6 +297,7 @@ module merge_lane (
     .rst_n            (core_reset_n),
     .test_scan_enable (test_scan_enable),
     .set_start        (set_start),
+    .set_drop         (set_drop),
     .set_used         (set_used),
     .set_ref          (set_ref),
     .set_column       (set_column),
@@ -302,6 +307,7 @@ module merge_lane (
     .set_row_count    (set_row_count),
     .set_rows_read    (set_rows_read),
     .walk_busy        (walk_busy),
+    .fills_open       (fills_open),
     .column_complete  (column_complete),
     .miss_ready       (miss_ready_seen),
     .miss_send        (miss_send),

@@ -7,28 +7,30 @@ module tile_cache (
 
   // Tile set of a new candidate
   input  logic         set_start,
+  input  logic         set_drop,
   input  logic [1:0]   set_used,
   input  logic [3:0]   set_ref,
   input  logic [19:0]  set_column,
   input  logic [1:0]   set_two_columns,
   input  logic [1:0]   set_straddle,
-  input  logic [19:0]  set_row,
+  input  logic [23:0]  set_row,
   input  logic [5:0]   set_row_count,
   input  logic [5:0]   set_rows_read,
   output logic         walk_busy,
+  output logic         fills_open,
   output logic [3:0]   column_complete,
 
   // Misses
   input  logic         miss_ready,
   output logic         miss_send,
-  output logic [23:0]  miss_tile,
+  output logic [25:0]  miss_tile,
 
   // Fill buffer head
   input  logic         fill_first,
   input  logic         fill_valid,
   input  logic [4:0]   fill_beat,
   input  logic [119:0] fill_data,
-  input  logic [22:0]  fill_tile,
+  input  logic [24:0]  fill_tile,
   output logic         fill_pop,
   output logic         fill_stored,
 
@@ -46,7 +48,7 @@ module tile_cache (
   logic [1:0][9:0]  list_column;
   logic [1:0]       list_two_columns;
   logic [1:0]       list_straddle;
-  logic [1:0][9:0]  list_row;
+  logic [1:0][11:0] list_row;
   logic [1:0][2:0]  list_row_count;
   logic [1:0][2:0]  list_rows_read;
   logic             set_clock;
@@ -78,14 +80,14 @@ module tile_cache (
   logic [31:0]      entry_missed;
 
   // Tags
-  logic [22:0] compare_tile;
+  logic [24:0] compare_tile;
   logic [31:0] compare_hit;
   logic        mark_valid;
   logic [4:0]  mark_slot;
   logic        victim_found;
   logic [4:0]  victim_slot;
   logic        allocate;
-  logic [22:0] allocate_tile;
+  logic [24:0] allocate_tile;
   logic        complete_valid;
   logic [4:0]  complete_slot;
   logic [31:0] slot_pending;
@@ -97,6 +99,7 @@ module tile_cache (
     .compare_tile   (compare_tile),
     .compare_hit    (compare_hit),
     .clear_set      (set_start),
+    .drop           (set_start & set_drop),
     .mark_valid     (mark_valid),
     .mark_slot      (mark_slot),
     .victim_found   (victim_found),
@@ -121,7 +124,7 @@ module tile_cache (
   logic [3:0]  read_bank;
   logic        lookup;
   logic [4:0]  walk_entry;
-  logic [22:0] walk_tile;
+  logic [24:0] walk_tile;
   logic        found_lookup;
   logic        found_fill;
   logic [4:0]  found_entry;
@@ -297,7 +300,7 @@ module tile_cache (
   logic        walk_second_column;
   logic [2:0]  walk_row_index;
   logic [9:0]  walk_column;
-  logic [9:0]  walk_row;
+  logic [11:0] walk_row;
   logic        last_row;
   logic        next_column;
   logic        next_list;
@@ -306,6 +309,7 @@ module tile_cache (
   logic [31:0] first_missed;
 
   assign walk_busy = (walk_state != WALK_IDLE);
+  assign fills_open = (slot_pending != '0);
   assign walk_entry = {walk_second_column, walk_list, walk_row_index};
   assign walk_tile = {walk_list, list_ref[walk_list], walk_row, walk_column};
   assign lookup = (walk_state == WALK_LOOKUP) & ~fill_compare;
@@ -350,14 +354,14 @@ module tile_cache (
             walk_second_column <= 1'b0;
             walk_row_index <= '0;
             walk_column <= set_used[0] ? set_column[9:0] : set_column[19:10];
-            walk_row <= set_used[0] ? set_row[9:0] : set_row[19:10];
+            walk_row <= set_used[0] ? set_row[11:0] : set_row[23:12];
           end
         end
 
         WALK_LOOKUP: begin
           if (lookup) begin
             walk_row_index <= walk_row_index + 3'd1;
-            walk_row <= walk_row + 10'd1;
+            walk_row <= walk_row + 12'd1;
             if (last_row) begin
               walk_row_index <= '0;
               walk_row <= list_row[walk_list];
@@ -403,14 +407,14 @@ module tile_cache (
   end
 
   // Form the tile of the chosen miss
-  logic [9:0] pick_row;
+  logic [11:0] pick_row;
   logic [9:0] pick_column;
 
   assign pick_row = list_row[pick_entry[3]];
   assign pick_column = list_column[pick_entry[3]];
   assign allocate_tile = {pick_entry[3],
                           list_ref[pick_entry[3]],
-                          pick_row + 10'(pick_entry[2:0]),
+                          pick_row + 12'(pick_entry[2:0]),
                           pick_column + 10'(pick_entry[4])};
 
   // Keep the map and its completion state. A hit on a slot whose last beat
@@ -522,7 +526,7 @@ module tile_cache (
   logic [4:0] far_slot;
   logic [1:0] first_bank;
   logic [9:0] request_column;
-  logic [9:0] request_first_row;
+  logic [11:0] request_first_row;
 
   assign request_column = list_column[request_list];
   assign request_first_row = list_row[request_list];

@@ -6,11 +6,12 @@ module tile_tags (
   input  logic        test_enable,
 
   // Lookup
-  input  logic [22:0] compare_tile,
+  input  logic [24:0] compare_tile,
   output logic [31:0] compare_hit,
 
   // Set membership
   input  logic        clear_set,
+  input  logic        drop,
   input  logic        mark_valid,
   input  logic [4:0]  mark_slot,
 
@@ -18,7 +19,7 @@ module tile_tags (
   output logic        victim_found,
   output logic [4:0]  victim_slot,
   input  logic        allocate,
-  input  logic [22:0] allocate_tile,
+  input  logic [24:0] allocate_tile,
 
   // Fill completion
   input  logic        complete_valid,
@@ -27,7 +28,7 @@ module tile_tags (
   output logic [31:0] slot_pending
 );
 
-  logic [31:0][22:0] tile;
+  logic [31:0][24:0] tile;
   logic [31:0]       slot_valid;
   logic [31:0]       in_set;
   logic [4:0]        pointer;
@@ -86,7 +87,7 @@ module tile_tags (
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_slot
     logic slot_clock;
-    logic [22:0] value;
+    logic [24:0] value;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -126,6 +127,12 @@ module tile_tags (
         slot_valid[victim_slot] <= 1'b1;
         slot_pending[victim_slot] <= 1'b1;
         pointer <= victim_slot + 1'b1;
+      end
+
+      // Drop every tile. No fill is open then, and the set walk starts after.
+      if (drop) begin
+        slot_valid <= '0;
+        pointer <= '0;
       end
     end
   end

@@ -14,8 +14,9 @@ module candidate_loop (
   output logic         mv_ready,
   input  logic [95:0]  mv_data,
   output logic [5:0]   cand_valid,
-  output logic [779:0] cand_data,
+  output logic [797:0] cand_data,
   input  logic [5:0]   cand_ready,
+  input  logic         fills_idle,
   input  logic [5:0]   cost_valid,
   input  logic [401:0] cost_data,
   output logic         md_valid,
@@ -58,8 +59,9 @@ module candidate_loop (
   logic          cu_plane;
   logic [2:0]    cu_cx;
   logic [2:0]    cu_cy;
-  logic [7:0]    cu_x16;
-  logic [7:0]    cu_y16;
+  logic [8:0]    cu_x16;
+  logic [8:0]    cu_y16;
+  logic          cu_drop;
   logic [69:0]   fetched_motion;
   logic          fetched_a1;
   logic          fetched_b1;
@@ -137,6 +139,7 @@ module candidate_loop (
     .temporal_ready      (temporal_ready),
     .result_space        (result_space),
     .costs_complete      (costs_complete),
+    .fills_idle          (fills_idle),
     .start               (start),
     .start_clear_history (start_clear_history),
     .start_plane         (start_plane),
@@ -152,6 +155,7 @@ module candidate_loop (
     .cu_cy               (cu_cy),
     .cu_x16              (cu_x16),
     .cu_y16              (cu_y16),
+    .cu_drop             (cu_drop),
     .cu_store_owner      (cu_store_owner),
     .stat_busy           (stat_busy)
   );
@@ -284,6 +288,7 @@ module candidate_loop (
     .zero_fields      (zero_fields),
     .cu_x16           (cu_x16),
     .cu_y16           (cu_y16),
+    .cu_drop          (cu_drop),
     .cu_size          (cu_plane),
     .cfg_lambda_merge (cfg_lambda_merge),
     .cfg_lambda_skip  (cfg_lambda_skip),

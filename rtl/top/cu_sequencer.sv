@@ -15,6 +15,7 @@ module cu_sequencer (
   input  logic        temporal_ready,
   input  logic        result_space,
   input  logic        costs_complete,
+  input  logic        fills_idle,
   output logic        start,
   output logic        start_clear_history,
   output logic        start_plane,
@@ -28,8 +29,9 @@ module cu_sequencer (
   output logic        cu_plane,
   output logic [2:0]  cu_cx,
   output logic [2:0]  cu_cy,
-  output logic [7:0]  cu_x16,
-  output logic [7:0]  cu_y16,
+  output logic [8:0]  cu_x16,
+  output logic [8:0]  cu_y16,
+  output logic        cu_drop,
   output logic        cu_store_owner,
   output logic        stat_busy
 );
@@ -75,9 +77,12 @@ module cu_sequencer (
   assign start_below_inside = walk_bottom16 + (start_plane ? 12'd2 : 12'd1) <= {3'd0, cfg_pic_height[12:4]};
 
   // The neighbours of the walked CU are fetched while the CU in flight is
-  // scored, and it starts once they are held
+  // scored, and it starts once they are held. The first CU after a header
+  // with CTU column 0 drops every lane tile, so it also waits until no tile
+  // request is open, to keep earlier fills out of the new tiles.
   assign neighbours_fetch = walk_active && !walk_done && walk_found && neighbours_ready;
-  assign start = neighbours_fetch && neighbours_fetched && temporal_ready && result_space && !in_flight;
+  assign start = neighbours_fetch && neighbours_fetched && temporal_ready && result_space && !in_flight
+                 && (fills_idle || !history_clear_pending);
   assign start_clear_history = history_clear_pending;
   assign header_pop = !walk_active && header_valid;
   assign neighbours_release = walk_active && walk_done && neighbours_ready;
@@ -147,8 +152,9 @@ module cu_sequencer (
       cu_plane <= start_plane;
       cu_cx <= walk_cx;
       cu_cy <= walk_cy;
-      cu_x16 <= walk_x16[7:0];
-      cu_y16 <= walk_y16[7:0];
+      cu_x16 <= walk_x16[8:0];
+      cu_y16 <= walk_y16[8:0];
+      cu_drop <= history_clear_pending;
     end
   end
 

@@ -9,13 +9,14 @@ module lane_assign (
   input  logic [2:0]   list_count,
   input  logic [69:0]  pair_entry,
   input  logic [35:0]  zero_fields,
-  input  logic [7:0]   cu_x16,
-  input  logic [7:0]   cu_y16,
+  input  logic [8:0]   cu_x16,
+  input  logic [8:0]   cu_y16,
+  input  logic         cu_drop,
   input  logic         cu_size,
   input  logic [15:0]  cfg_lambda_merge,
   input  logic [23:0]  cfg_lambda_skip,
   output logic [5:0]   cand_valid,
-  output logic [779:0] cand_data,
+  output logic [797:0] cand_data,
   input  logic [5:0]   cand_ready,
   output logic [419:0] lane_motion
 );
@@ -283,7 +284,7 @@ module lane_assign (
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      cand_data[130*k +: 130] = {cfg_lambda_skip, cfg_lambda_merge, lane_entry[k], lane_index[k], cu_size, cu_y16, cu_x16};
+      cand_data[133*k +: 133] = {cu_drop, cfg_lambda_skip, cfg_lambda_merge, lane_entry[k], lane_index[k], cu_size, cu_y16, cu_x16};
       lane_motion[70*k +: 70] = lane_entry[k];
     end
   end

@@ -565,7 +565,8 @@ module merge_engine (
   // Candidate loop
 
   logic [5:0]   loop_cand_valid;
-  logic [779:0] loop_cand_data;
+  logic [797:0] loop_cand_data;
+  logic         fills_idle;
   logic [5:0]   cand_ready_seen;
   logic [5:0]   cost_valid_seen;
   logic [401:0] cost_data_seen;
@@ -587,6 +588,7 @@ module merge_engine (
     .cand_valid       (loop_cand_valid),
     .cand_data        (loop_cand_data),
     .cand_ready       (cand_ready_seen),
+    .fills_idle       (fills_idle),
     .cost_valid       (cost_valid_seen),
     .cost_data        (cost_data_seen),
     .md_valid         (loop_md_valid),
@@ -613,11 +615,11 @@ module merge_engine (
   );
 
   logic [5:0]   miss_valid_seen;
-  logic [143:0] miss_tile_seen;
+  logic [155:0] miss_tile_seen;
   logic [5:0]   arbiter_miss_ready;
   logic         arbiter_fill_valid;
   logic [5:0]   arbiter_fill_keep;
-  logic [22:0]  arbiter_fill_tile;
+  logic [24:0]  arbiter_fill_tile;
   logic [4:0]   arbiter_fill_beat;
   logic [119:0] arbiter_fill_data;
   logic [5:0]   fill_ready_seen;
@@ -644,18 +646,19 @@ module merge_engine (
     .fill_beat        (arbiter_fill_beat),
     .fill_data        (arbiter_fill_data),
     .fill_ready       (fill_ready_seen),
-    .fill_count       (fill_count)
+    .fill_count       (fill_count),
+    .idle             (fills_idle)
   );
 
   // Spine registers, one set per lane
 
   logic         lane_cand_valid [LANES];
-  logic [129:0] lane_cand_data [LANES];
+  logic [132:0] lane_cand_data [LANES];
   logic         lane_cand_ready [LANES];
   logic         lane_src_ready [LANES];
   logic         lane_miss_valid [LANES];
   logic         lane_miss_ready [LANES];
-  logic [23:0]  lane_miss_tile [LANES];
+  logic [25:0]  lane_miss_tile [LANES];
   logic         lane_fill_ready [LANES];
   logic         lane_cost_valid [LANES];
   logic [66:0]  lane_cost_data [LANES];
@@ -663,7 +666,7 @@ module merge_engine (
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_spine
     logic         cand_clock;
     logic         cost_clock;
-    logic [129:0] cand_word;
+    logic [132:0] cand_word;
     logic [66:0]  cost_word;
 
     // Gate the wide issue and capture registers, loaded once a CU
@@ -682,7 +685,7 @@ module merge_engine (
     );
 
     always_ff @(posedge cand_clock) begin
-      cand_word <= loop_cand_data[130*lane +: 130];
+      cand_word <= loop_cand_data[133*lane +: 133];
     end
 
     always_ff @(posedge cost_clock) begin
@@ -715,7 +718,7 @@ module merge_engine (
 
     // The lane holds its miss tile between misses, so it is taken every cycle
     always_ff @(posedge clk_core) begin
-      miss_tile_seen[24*lane +: 24] <= lane_miss_tile[lane];
+      miss_tile_seen[26*lane +: 26] <= lane_miss_tile[lane];
     end
   end
 
@@ -725,14 +728,14 @@ module merge_engine (
   logic [19:0]  pair_src_data [PAIRS];
   logic         pair_fill_valid [PAIRS];
   logic [1:0]   pair_fill_keep [PAIRS];
-  logic [22:0]  pair_fill_tile [PAIRS];
+  logic [24:0]  pair_fill_tile [PAIRS];
   logic [4:0]   pair_fill_beat [PAIRS];
   logic [119:0] pair_fill_data [PAIRS];
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : gen_pair_spine
     logic         fill_clock;
     logic [1:0]   keep_word;
-    logic [22:0]  tile_word;
+    logic [24:0]  tile_word;
     logic [4:0]   beat_word;
     logic [119:0] data_word;
 

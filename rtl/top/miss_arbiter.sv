@@ -7,7 +7,7 @@ module miss_arbiter (
   input  logic [3:0]     reset_epoch,
 
   input  logic [5:0]     miss_valid,
-  input  logic [143:0]   miss_tile,
+  input  logic [155:0]   miss_tile,
   output logic [5:0]     miss_ready,
 
   output logic           request_valid,
@@ -22,12 +22,13 @@ module miss_arbiter (
 
   output logic           fill_valid,
   output logic [5:0]     fill_keep,
-  output logic [22:0]    fill_tile,
+  output logic [24:0]    fill_tile,
   output logic [4:0]     fill_beat,
   output logic [119:0]   fill_data,
   input  logic [5:0]     fill_ready,
 
-  output logic [15:0]    fill_count
+  output logic [15:0]    fill_count,
+  output logic           idle
 );
 
   localparam int LANES = 6;
@@ -37,8 +38,8 @@ module miss_arbiter (
   localparam int WAITING_MAX = 3;
 
   // Per-lane miss buffers
-  logic [23:0] miss_slot [LANES][MISS_DEPTH];
-  logic [23:0] miss_head [LANES];
+  logic [25:0] miss_slot [LANES][MISS_DEPTH];
+  logic [25:0] miss_head [LANES];
   logic [2:0]  miss_write_ptr [LANES];
   logic [MISS_DEPTH-1:0] miss_read_slot [LANES];
   logic [3:0]  miss_count [LANES];
@@ -55,13 +56,13 @@ module miss_arbiter (
   // Selected miss
   logic        selected_valid;
   logic [2:0]  selected_lane;
-  logic [22:0] selected_tile;
+  logic [24:0] selected_tile;
   logic        selected_late;
 
   // Matched miss: the selected miss one cycle later, with its table compare
   logic               match_valid;
   logic [2:0]         match_lane;
-  logic [22:0]        match_tile;
+  logic [24:0]        match_tile;
   logic               match_late;
   logic [ENTRIES-1:0] match_equal;
   logic               match_previous;
@@ -74,7 +75,7 @@ module miss_arbiter (
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_late;
   logic [ENTRIES-1:0] entry_queued;
-  logic [22:0]        entry_tile [ENTRIES];
+  logic [24:0]        entry_tile [ENTRIES];
   logic [5:0]         entry_mask [ENTRIES];
   logic [5:0]         entry_mask_n [ENTRIES];
   logic [5:0]         free_count;
@@ -120,7 +121,7 @@ module miss_arbiter (
   logic [ENTRIES-1:0] pick_next;
   logic [ENTRIES-1:0] request_pick;
   logic [4:0]         request_entry;
-  logic [22:0]        request_word;
+  logic [24:0]        request_word;
   logic               request_go;
   logic [2:0]         waiting_count;
 
@@ -160,7 +161,7 @@ module miss_arbiter (
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_miss_buffer
     for (genvar slot = 0; slot < MISS_DEPTH; slot++) begin : gen_slot
       logic        slot_clock;
-      logic [23:0] slot_tile;
+      logic [25:0] slot_tile;
 
       clock_gate u_slot_gate (
         .clk         (clk),
@@ -170,7 +171,7 @@ module miss_arbiter (
       );
 
       always_ff @(posedge slot_clock) begin
-        slot_tile <= ~miss_tile[24*lane +: 24];
+        slot_tile <= ~miss_tile[26*lane +: 26];
       end
 
       assign miss_slot[lane][slot] = ~slot_tile;
@@ -179,7 +180,7 @@ module miss_arbiter (
     always_comb begin
       miss_head[lane] = '0;
       for (int slot = 0; slot < MISS_DEPTH; slot++)
-        miss_head[lane] = miss_head[lane] | ({24{miss_read_slot[lane][slot]}} & miss_slot[lane][slot]);
+        miss_head[lane] = miss_head[lane] | ({26{miss_read_slot[lane][slot]}} & miss_slot[lane][slot]);
     end
   end
 
@@ -249,8 +250,8 @@ module miss_arbiter (
 
   always_ff @(posedge selected_clock) begin
     selected_lane <= grant_lane;
-    selected_tile <= miss_head[grant_lane][22:0];
-    selected_late <= miss_head[grant_lane][23];
+    selected_tile <= miss_head[grant_lane][24:0];
+    selected_late <= miss_head[grant_lane][25];
   end
 
   // Compare the selected miss with the table and with the miss ahead of it
@@ -276,7 +277,7 @@ module miss_arbiter (
   end
 
   logic        match_clock;
-  logic [22:0] match_tile_n;
+  logic [24:0] match_tile_n;
 
   clock_gate u_match_gate (
     .clk         (clk),
@@ -346,7 +347,7 @@ module miss_arbiter (
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry_tile
     logic        tile_clock;
-    logic [22:0] tile_word_n;
+    logic [24:0] tile_word_n;
 
     // The tile word follows the match while its entry is the lowest free
     // one, and so holds the allocated tile from the allocation on: every
@@ -499,10 +500,10 @@ module miss_arbiter (
 
   always_comb begin
     request_entry = 5'd0;
-    request_word = 23'd0;
+    request_word = 25'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       request_entry = request_entry | ({5{request_pick[entry]}} & 5'(entry));
-      request_word = request_word | ({23{request_pick[entry]}} & entry_tile[entry]);
+      request_word = request_word | ({25{request_pick[entry]}} & entry_tile[entry]);
     end
   end
 
@@ -511,7 +512,7 @@ module miss_arbiter (
   // keeps the fills close to the order in which the lanes need them.
   assign request_valid = (entry_queued != '0) && tag_free_any && (waiting_count < 3'(WAITING_MAX));
   assign request_go = request_valid && request_ready;
-  assign request_tile = {17'd0, reset_epoch, free_tag, request_word};
+  assign request_tile = {15'd0, reset_epoch, free_tag, request_word};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -563,10 +564,10 @@ module miss_arbiter (
 
   always_comb begin
     in_mask = 6'd0;
-    fill_tile = 23'd0;
+    fill_tile = 25'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       in_mask = in_mask | ({6{in_select[entry]}} & entry_mask[entry]);
-      fill_tile = fill_tile | ({23{in_select[entry]}} & entry_tile[entry]);
+      fill_tile = fill_tile | ({25{in_select[entry]}} & entry_tile[entry]);
     end
   end
 
@@ -607,6 +608,15 @@ module miss_arbiter (
       fill_count <= 16'd0;
     else if (fill_in_valid && fill_in_ready)
       fill_count <= fill_count + 16'd1;
+  end
+
+  // Flag an empty table with no miss on its way to it
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle <= 1'b1;
+    else
+      idle <= (entry_valid == '0) && (miss_head_valid == '0) && (miss_valid == '0)
+              && !selected_valid && !match_valid;
   end
 
 endmodule

@@ -68,11 +68,15 @@ module pll_control (
     endcase
   end
 
-  // Hold the PLL in reset at its default ratio in test mode, so that scan
-  // shifting through these registers never reaches the PLL pins.
+  // Hold the PLL in reset at its default ratio in test mode and while the
+  // power-up reset is asserted. That reset asserts at once, so the pins
+  // never show a scan pattern or power-up state before clk_ring runs.
+  logic pll_forced;
+
+  assign pll_forced = test_mode | ~rst_power_n;
   assign pll_hold = reset_bit;
-  assign pll_reset = reset_bit | test_mode;
-  assign pll_div_ref = test_mode ? DIV_REF_RESET : div_ref;
-  assign pll_div_fb = test_mode ? DIV_FB_RESET : div_fb;
+  assign pll_reset = reset_bit | pll_forced;
+  assign pll_div_ref = pll_forced ? DIV_REF_RESET : div_ref;
+  assign pll_div_fb = pll_forced ? DIV_FB_RESET : div_fb;
 
 endmodule

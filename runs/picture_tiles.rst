@@ -1,0 +1,111 @@
+Tile drop, position widths and PLL pins
+=======================================
+
+Four faults of the RTL were shown at the ports with legal input, and a
+fifth in the PLL's abstract. Each RTL fault now has a bench test, and each
+test was run on the RTL before the mend (commit 8f6b49f) and failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Bench test
+     - On the RTL before the mend
+   * - A lane hit tiles fetched for the previous picture, since only a
+       core reset cleared its tags
+     - ``test=series``, case ``picture`` (CTU (0, 0) of two pictures with
+       their own reference samples, no reset between)
+     - result 20 mismatch: merge index 1 and merge cost 93,173 received,
+       merge index 0 and cost 3,313 expected
+   * - Tile rows past 511 wrapped to the top of the picture, since ``ty``
+       held 10 bits
+     - case ``reach`` (64x2160, CTU (0, 16), vectors of 2,040 and 1,000
+       rows down)
+     - requests for tile (0, -512) and (0, -511), which no candidate
+       reads; no result in 20,000 cycles
+   * - CU positions past 4,095 samples wrapped, since the candidate word
+       held an 8-bit CU column and row
+     - cases ``wide`` (6864x64, CTU (53, 0)) and ``tall`` (64x4379, CTU
+       (0, 33))
+     - a request for tile (56, -1) and for tile (-1, 16), which no
+       candidate reads
+   * - The PLL pins followed the control registers until a ``clk_ring``
+       edge after both resets fell, so they showed a scan pattern's ratio
+       when test mode ended
+     - ``test=testmode`` (both resets between ring clock edges, with
+       ``clk_ring`` stopped, and ``test_mode`` falling 0.5 ns after them)
+       and a pin monitor in every run
+     - PLL pins reset 0, div_ref 1, div_fb 127 with both resets low,
+       expected reset 1, div_ref 2, div_fb 21
+
+The failures of ``reach``, ``wide`` and ``tall`` were read with the
+bench's request decoding set to the old 10-bit ``ty``. The model's tile
+traffic now drops every tile at a CTU header of column 0, so on the old RTL
+the ``history`` and ``resets`` runs also fail, on their lane miss counts
+(for example 136 128 108 124 124 132 received, 144 136 112 128 128 136
+expected in ``history``).
+
+Mend
+----
+
+- Tile drop: the first CU after a CTU header with CTU column 0 starts
+  once the miss arbiter holds no request, and carries a drop bit in its
+  candidate word. Each lane waits until none of its fills is open, then
+  marks every slot empty and restarts allocation at slot 0
+  (doc/plan.rst, Tile cache).
+- Widths: the tile identifier is 25 bits with a signed 12-bit ``ty``, and
+  the candidate word carries a 9-bit CU column and row, so every position
+  that the registers allow reaches the cache unclamped (doc/interface.rst,
+  Tile request and Candidate).
+- PLL pins: the power-up reset, which asserts at once, forces ``reset``
+  and the dividers as ``test_mode`` does. The registers are unchanged.
+- PLL abstract: M4 to M6 are obstructed over the whole body. In a routing
+  test of the PLL with the top's grid, the old abstract let four pins be
+  reached through its notch with VIA45 inside the body; the new one routed
+  all 15 pins from outside with 0 violations.
+
+After the mend
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Bench, engine and lane
+     - 16 and 14 runs pass
+     - 17 and 15 runs pass; the engine's runs take 42 s, over the 40 s
+       past which the tool notes that gatesim and mutants slow down
+   * - Coverage, lines and branches
+     - engine 99.75% and 99.30%, lane 99.65% and 99.02%
+     - engine 99.75% and 99.19%, lane 99.65% and 98.79%
+   * - Mutants caught
+     - engine 27 of 30, lane 26 of 30
+     - engine 27 of 30, lane 26 of 30
+   * - Two-cycle paths (``make multicycle``)
+     - 339 list and 664 winner captures
+     - 477 list and 940 winner captures, no change
+   * - History loop, history write
+     - 9 cycles, 11 of 16
+     - 9 cycles, 11 of 16
+   * - Workload CTU, cycles and fill beats
+     - 67,171 and 34,240
+     - 67,375 and 34,208
+   * - Lane, synthesized cells
+     - 49,038
+     - 50,059
+
+The workload's CTU took 204 cycles more. The same RTL with the old PLL
+control gives 67,171 again: the pins' hold from the power-up reset moves
+the PLL's start, and with it the bench's random cache timing.
+
+The engine's three surviving mutants are the three of
+runs/bench_mutants.rst that no run can reach (a tail count bit,
+``second_list`` and bit 9 of the CU count). The lane's four are listed
+here and have no test yet: ``interpolator.sv:266`` (``push`` inverted in
+the window's next-pass term), ``interpolator.sv:101`` (``read_count != 0``
+stuck at 1 in ``read_issue``), ``tile_cache.sv:251`` (bank 1's stage
+parity inverted, which can end a fill before its last beat in bank 1 is
+written) and ``tile_cache.sv:220`` (a beat outside every open fill never
+leaves the fill buffer, which no run sends).
