@@ -52,6 +52,13 @@ TOP_ENV := \
   SCAN_MAX_LENGTH=3000 SCAN_GATE_RUNS=1 \
   SETUP_REPAIR=1 SETUP_REPAIR_TNS=$(TOP_SETUP_TNS) SETUP_REPAIR_SLVT=0 HOLD_REPAIR=1 HOLD_BUFFER_PERCENT=8
 TOP_COMMON := flow/common.tcl
+
+# Placement, the tree, global route and the finish of the top run on 8
+# threads. T16, whose placement gave the best tree (T17), was placed on 8;
+# the release's top, placed on 4, came out 35 ps worse after its tree. The
+# steps up to the scan swap keep THREADS, as CI runs them.
+TOP_THREADS := 8
+TOP_OPENROAD := THREADS=$(TOP_THREADS) openroad -exit -no_init -threads $(TOP_THREADS)
 TOP_REPAIR_ENV := SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) TOP_SETUP_ITERATIONS=$(TOP_SETUP_ITERATIONS)
 TOP_REPAIR_FILES := flow/repair_top.tcl $(TOP_SHIFT_SDC)
 $(TOP_DIR)/%: BUILD := $(TOP_DIR)
@@ -82,12 +89,12 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_pdn.odb flow/scan_swap.tcl $(TOP_COMMON) $(T
 # The global placement step holds CI's checks. The ring chain is then led
 # through the lanes, and the port registers are moved into their regions.
 $(TOP_DIR)/4_gpl.odb: $(TOP_DIR)/3_scan.odb flow/place.tcl flow/report.tcl flow/scan_ring_top.tcl flow/port_place_top.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
-	$(call step,$(TOP_ENV) STAGE_IN=3_scan STAGE_OUT=4_gpl $(OPENROAD) flow/place.tcl,4_gpl)
-	$(call step,$(TOP_ENV) $(OPENROAD) flow/scan_ring_top.tcl,4_gpl_ring)
-	$(call step,$(TOP_ENV) $(OPENROAD) flow/port_place_top.tcl,4_gpl_ports)
+	$(call step,$(TOP_ENV) STAGE_IN=3_scan STAGE_OUT=4_gpl $(TOP_OPENROAD) flow/place.tcl,4_gpl)
+	$(call step,$(TOP_ENV) $(TOP_OPENROAD) flow/scan_ring_top.tcl,4_gpl_ring)
+	$(call step,$(TOP_ENV) $(TOP_OPENROAD) flow/port_place_top.tcl,4_gpl_ports)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_gpl.odb flow/place.tcl flow/report.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
-	$(call step,$(TOP_ENV) STAGE_IN=4_gpl STAGE_OUT=4_place $(OPENROAD) flow/place.tcl,4_place)
+	$(call step,$(TOP_ENV) STAGE_IN=4_gpl STAGE_OUT=4_place $(TOP_OPENROAD) flow/place.tcl,4_place)
 
 runs/merge_engine/place.png: $(TOP_DIR)/4_place.odb flow/report.tcl
 	@mkdir -p runs/merge_engine
@@ -119,10 +126,10 @@ top-gds: $(TOP_DIR)/6_final.gds
 # The clock trunk with its taps and the local trees, balanced to the
 # lanes' registers, then timing repair
 $(TOP_DIR)/4_cts_tree.odb: $(TOP_DIR)/4_place.odb flow/cts_top.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
-	$(call step,$(TOP_ENV) $(OPENROAD) flow/cts_top.tcl,4_cts_tree)
+	$(call step,$(TOP_ENV) $(TOP_OPENROAD) flow/cts_top.tcl,4_cts_tree)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts_tree.odb flow/cts_top_repair.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_REPAIR_FILES)
-	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) $(OPENROAD) flow/cts_top_repair.tcl,4_cts)
+	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) $(TOP_OPENROAD) flow/cts_top_repair.tcl,4_cts)
 
 # Setup and hold repair run after the tree, at global route and in the
 # ECO, in the func and the shift mode at both corners. The shift SDC goes
@@ -131,7 +138,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts_tree.odb flow/cts_top_repair.tcl flow/cor
 # as the repair settings did in T12, whose first tree went without
 # repair.
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_REPAIR_FILES)
-	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) TOP_SETUP_ITERATIONS=$(TOP_GRT_SETUP_ITERATIONS) $(OPENROAD) flow/global_route.tcl,5_1_grt)
+	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) TOP_SETUP_ITERATIONS=$(TOP_GRT_SETUP_ITERATIONS) $(TOP_OPENROAD) flow/global_route.tcl,5_1_grt)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/detail_route.tcl $(TOP_COMMON)
 	$(call step,$(TOP_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl,5_2_route)
@@ -144,7 +151,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/eco_top.tcl flow/corners.t
 	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_top.tcl,5_3_eco)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb flow/finish.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
-	$(call step,$(TOP_ENV) FINAL_INPUT=$(TOP_ROUTED) $(OPENROAD) flow/finish.tcl,6_final)
+	$(call step,$(TOP_ENV) FINAL_INPUT=$(TOP_ROUTED) $(TOP_OPENROAD) flow/finish.tcl,6_final)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
