@@ -95,6 +95,9 @@ After the mend
    * - Lane, synthesized cells
      - 49,038
      - 50,059
+   * - Engine, synthesized cells (logic cells in the size check)
+     - 53,133 (50,394)
+     - 54,564 (51,633)
 
 The workload's CTU took 204 cycles more. The same RTL with the old PLL
 control gives 67,171 again: the pins' hold from the power-up reset moves

@@ -107,7 +107,7 @@ unless the row names another run.
 | Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures |
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | |
 | Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | |
-| Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | |
+| Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | **miss** on main after the tile drop and wider fields (runs/picture_tiles.rst): lane 50,059; engine's own 54,564, 51,633 of them logic; about 355,000 in all |
 | Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps |
 | Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps |
 | Top routed and extracted, before the ECO | 0 | -100.7 ps and -38.1 ps, 0 router markers | T17r: -56.2 ps and -33.1 ps at sign-off |
