@@ -50,7 +50,7 @@ LANE_ENV := \
   MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF= \
   SDC_FILE=$(LANE_FUNC_SDC) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLOCK_LAYER=M4 \
-  PLACE_DENSITY=0.62 \
+  PLACE_DENSITY=0.62 DIE_AREA_MAX=29700 \
   SCAN_ENABLE=test_scan_enable \
   SCAN_CHAINS='clk_core scan_in[0] scan_out[0] ; clk_core scan_in[1] scan_out[1] ; clk_core scan_in[2] scan_out[2] ; clk_core scan_in[3] scan_out[3] ; clk_ring scan_ring_in scan_ring_out' \
   SCAN_MAX_LENGTH=3000
@@ -107,9 +107,14 @@ ROUTE_THREADS := 8
 $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb flow/detail_route.tcl $(LANE_COMMON)
 	$(call step,$(LANE_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl,5_2_route)
 
+# Slew and load repair on the extracted wires, with the changed nets
+# routed again
+$(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/5_2_route.odb flow/eco_lane.tcl flow/eco_common.tcl flow/corners.tcl $(LANE_COMMON) $(LANE_FUNC_SDC)
+	$(call step,$(LANE_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_lane.tcl,5_3_eco)
+
 # The final step writes the database, its DEF, the netlist and the SPEF
-$(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_2_route.odb flow/finish.tcl flow/corners.tcl $(LANE_COMMON) $(LANE_FUNC_SDC)
-	$(call step,$(LANE_ENV) $(OPENROAD) flow/finish.tcl,6_final)
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_3_eco.odb flow/finish.tcl flow/corners.tcl $(LANE_COMMON) $(LANE_FUNC_SDC)
+	$(call step,$(LANE_ENV) FINAL_INPUT=5_3_eco $(OPENROAD) flow/finish.tcl,6_final)
 
 $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef: $(LANE_DIR)/6_final.odb
 

@@ -79,6 +79,16 @@ set margin 2.16
 set core_w [expr {(-0.8 * $margin + sqrt(0.64 * $margin * $margin + 4 * $aspect * $core_area)) / (2 * $aspect)}]
 set die_w [expr {ceil(($core_w + 2 * $margin) / $x_step) * $x_step}]
 set die_h [expr {round($aspect * $die_w * 1000) / 1000.0}]
+
+# Keep the outline within the specification's area (DIE_AREA_MAX, um2).
+# Where the cells outgrow the estimate, the utilization rises above its
+# target instead.
+if {[info exists ::env(DIE_AREA_MAX)]} {
+  while {$die_w * $die_h > $::env(DIE_AREA_MAX)} {
+    set die_w [expr {$die_w - $x_step}]
+    set die_h [expr {round($aspect * $die_w * 1000) / 1000.0}]
+  }
+}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_w - $margin}]

@@ -147,7 +147,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/detail_route.tcl $(TOP_COM
 # repair timed on the extracted wires, and the changed nets routed again
 TOP_ECO ?= 1
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_2_route)
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/eco_top.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_REPAIR_FILES)
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/eco_top.tcl flow/eco_common.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_REPAIR_FILES)
 	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_top.tcl,5_3_eco)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb flow/finish.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)

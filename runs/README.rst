@@ -910,6 +910,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      -
      - lane 50,059 synthesized
      - :doc:`picture_tiles`
+   * - L12
+     - merge_lane
+     - make from the mended RTL to views; whole sign-off fails electrical (60 pins over the slew limit on one 91-load net) and goals (die 29,849 um2)
+     - +9.9
+     - 0
+     - +1.3 (fast)
+     - 0
+     - 0
+     - 69,701
+     - :doc:`picture_tiles`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

@@ -112,3 +112,39 @@ stuck at 1 in ``read_issue``), ``tile_cache.sv:251`` (bank 1's stage
 parity inverted, which can end a fill before its last beat in bank 1 is
 written) and ``tile_cache.sv:220`` (a beat outside every open fill never
 leaves the fill buffer, which no run sends).
+
+Lane layout
+-----------
+
+L12, the lane built by make from the mended RTL, routed with 0 router
+markers at +9.9 ps slow setup and +1.3 ps fast hold (flow figures). Its
+whole sign-off failed two checks of 29 and passed the other 27:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 230 s
+         fail slew/func/SS: 60 pins over; worst _47119_/B 0.3742 ns (at most 0.32), _47802_/A1 0.3741 ns (at most 0.32)
+   FAIL  goals        0 of 1 items passed, 0 s
+         fail die_area_um2: 29849 (at most 29700)
+
+Every pin over the limit hangs on one net, the select of the bank read
+words (``u_cache.data_bank[1]`` through a BUFx6f with 91 loads). Global
+route's repair, with 10% of margin, had passed it, and its detailed route
+came out longer. The outline follows the synthesized cells, which grew by
+2% with the wider tags and fields, and the width took one more step of
+0.432 um (146.016 x 204.422 um).
+
+Two flow changes followed. The lane's outline is held within the
+specification's 29,700 um2 (``DIE_AREA_MAX``), so the utilization rises
+above 52% where the cells outgrow the estimate, and this lane keeps the
+release's 145.584 x 203.818 um. A new ECO stage (flow/eco_lane.tcl) mends
+slew and load on the extracted wires with 25% of margin and routes every
+net again inside the global route of the unchanged ones, with the steps
+that the top's ECO uses (flow/eco_common.tcl). A first version that kept
+the wires of unchanged nets and routed only the changed ones reported
+1,071,713 markers at 70% of the router's first pass and was stopped.
+
+On L12's routed database the ECO stage mended 10 nets with 17 buffers and
+2 resized cells (29 nets changed), routed with 0 markers in about 30
+minutes, and its finish showed no slew, load or fanout violation, with
++9.6 ps slow setup and +1.4 ps fast hold.

@@ -1,0 +1,36 @@
+# Electrical ECO on the routed lane
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_common.tcl
+read_db $out/5_2_route.odb
+read_slow_fast_libraries
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+apply_dont_use
+set_layers
+
+# Time the routed wires, one annotation a scene. Nets that the repair
+# changes are timed on placement estimates.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_3_eco_in.spef
+estimate_parasitics -placement
+foreach scene [get_scenes *] {
+  read_spef -corner $scene $out/5_3_eco_in.spef
+}
+read_constraints $::env(SDC_FILE)
+report_stage 5_3_eco_in
+lassign [eco_snapshot] cells_before nets_before
+
+# Mend slew and load on the extracted wires. L12's select of the bank read
+# words (data_bank, 91 loads on one BUFx6f) passed global route and came
+# out of detailed route at 374 ps against the 320 ps limit. Every net is
+# routed again after this, so the margin is the top ECO's 25%.
+repair_design -slew_margin 25 -cap_margin 25
+
+# Route again, with the global route of every unchanged net kept
+eco_legalize $cells_before
+set changed [eco_changed $cells_before $nets_before]
+eco_route 5_3_eco $changed
+
+write_db $out/5_3_eco.odb
