@@ -28,6 +28,29 @@ lassign [eco_snapshot] cells_before nets_before
 # routed again after this, so the margin is the top ECO's 25%.
 repair_design -slew_margin 25 -cap_margin 25
 
+# Repair setup, then hold, on the same wires. L13 read -2.4 ps of slow
+# setup on its extracted wires after detailed route, and the new route
+# moves a path by a few ps, so setup gets 5 ps of margin. As at global
+# route, SLVT comes in only for a second pass while setup still fails:
+# without it L13's repair stayed at -3.3 ps, on a fill buffer gate's
+# enable.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 5 -verbose
+if {[sta::worst_slack -max] < 0} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  apply_dont_use
+  repair_timing -setup -setup_margin 5 -verbose
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "eco: hold repair stopped at its buffer share"
+}
+apply_dont_use
+report_stage 5_3_eco_repaired
+
 # Route again, with the global route of every unchanged net kept
 eco_legalize $cells_before
 set changed [eco_changed $cells_before $nets_before]

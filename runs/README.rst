@@ -920,6 +920,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      - 0
      - 69,701
      - :doc:`picture_tiles`
+   * - L13
+     - merge_lane
+     - make with the outline held at 29,700 um2 and the lane ECO (slew, setup and hold on the extracted wires, every net routed again); sign-off's slack and electrical pass
+     - -0.9 (flow); +1.2 (sign-off)
+     - -1.2
+     - +8.9 (fast)
+     - 0
+     - 0
+     - 68,560
+     - :doc:`picture_tiles`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

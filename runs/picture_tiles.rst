@@ -148,3 +148,16 @@ On L12's routed database the ECO stage mended 10 nets with 17 buffers and
 2 resized cells (29 nets changed), routed with 0 markers in about 30
 minutes, and its finish showed no slew, load or fanout violation, with
 +9.6 ps slow setup and +1.4 ps fast hold.
+
+L13 is the lane built again with both changes. Its outline is
+145.584 x 203.818 um (29,673 um2). Detailed route left -2.4 ps of slow
+setup on the extracted wires, on the paths from ``fill_valid`` to the
+fill buffer's clock gate enables (the gates are clocked 171 ps before the
+port registers' mean, and the path has seven cells). Global route's repair
+had left the same paths at -25.7 ps, and the ECO's setup repair, with and
+without SLVT, found no move (RSZ-0062). The ECO added 20 buffers for slew
+and 45 for hold, and routed with 0 markers. The finish read -0.9 ps slow
+setup (3 endpoints) and +8.9 ps fast hold with no slew, load or fanout
+violation. Sign-off's timing of the same database passes: slack 36 of 36
+(+1.2 ps setup, +8.8 ps hold) and electrical 13 of 13
+(``signoff run --only slack,electrical``).

@@ -23,10 +23,20 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 1.0 (tag `v1.0`, commit e322021) is not signed off.** The lane
-is signed off, and the top has open items in timing and clock skew. The release run is
-`make signoff` in a clean clone with an empty build/, with the lane's
-sign-off run again under the release bars (runs/release.rst).
+**Neither main nor release 1.0 is signed off.** After release 1.0 the RTL
+was mended for four faults shown at the ports, and the PLL abstract for a
+fifth (runs/picture_tiles.rst): lanes reused tiles of the previous
+picture, tile rows past 511 and CU positions past 4,095 samples wrapped,
+the PLL pins followed the control registers while both resets were low,
+and the abstract left M4 to M6 open in a corner of the PLL's body. Each
+RTL fault has a bench test that fails on the RTL before the mend. LANE_STATUS_LINE
+The top has not yet been built from the mended RTL and lane, so every
+figure of the top below is release 1.0's, from the RTL before the mend.
+
+Release 1.0 (tag `v1.0`, commit e322021) is `make signoff` in a clean
+clone with an empty build/, with the lane's sign-off run again under the
+release bars (runs/release.rst). Its lane is signed off, and its top has
+open items in timing and clock skew.
 
 | Level | Release run's verdict | Open items |
 | --- | --- | --- |
@@ -80,11 +90,14 @@ Known weaknesses, besides the open items:
 - The CTU budget misses on content whose CTUs need more than about 35,500 beats of distinct missed tiles, such as temporal candidates far from the spatial ones (doc/plan.rst, CTU budget).
 - `make signoff` takes longer than one working session (about 6 hours of steps for the top and 3 for its sign-off). The release run was resumed four times, and the top's sign-off was started three times: the machine's memory stopped the first and its disk the second (runs/release.rst).
 
-The RTL was frozen at commit fabdc8e. Two changes have followed it, each
-with a run's report as its reason: clock gate enables from registers
-beside the gates (T12), and every north, west and east handshake output
-and `rst_core_out_n` driven by a port register with nothing after it, with
-the north fill inputs going straight into registers (T14). The port
+The RTL was frozen at commit fabdc8e. Three changes have followed it, each
+with a run's report or a bench test as its reason: clock gate enables from
+registers beside the gates (T12), every north, west and east handshake
+output and `rst_core_out_n` driven by a port register with nothing after
+it, with the north fill inputs going straight into registers (T14), and,
+after release 1.0, the tile drop at each CTU header of column 0, the wider
+tile and position fields and the PLL pins held from the power-up reset
+(runs/picture_tiles.rst). The port
 registers and their copies (11 flops) clear asynchronously and are not
 scanned, since the kit has no scan flop with an asynchronous input
 (doc/design_review.rst, D3).
@@ -141,7 +154,7 @@ fresh checkout reuses what `build/` already holds.
 | --- | --- |
 | `make ci` | The test command, in parts side by side with their logs in `build/ci/logs/`: model checks, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the pending history write check, the lane flow through placement, the top's synthesis, floorplan with its port regions, power grid and scan swap on the placed lane's views, `signoff run --early` at both levels (the lane's placed database, the top's netlist), and the floorplan and scan target check |
 | `make lane-place`, `make lane-check` | Lane synthesis, floorplan, grid, scan swap, placement, and the floorplan and scan target check |
-| `make lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds` | Lane clock tree, global and detailed routing, finish (antennas, fill, extraction) and GDS |
+| `make lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds` | Lane clock tree, global and detailed routing, an ECO on the routed lane (slew, load, setup and hold repaired on the extracted wires, every net routed again, flow/eco_lane.tcl), finish (antennas, fill, extraction) and GDS |
 | `make lane-views`, `make lane-views-placed` | The lane's hand-off views (LEF, Liberty per corner, netlist, SPEF) from the routed lane, or LEF and Liberty of the placed lane for an early top |
 | `make top-place`, `make top-check` | Top synthesis through placement with the lanes as macros (the routed lane's views, or `TOP_LANE_VIEWS=build/merge_lane/views_placed` for an early top), and the top's floorplan and scan target check |
 | `make top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds` | Top clock trunk and local trees (balanced to the lanes' registers) with repair in both modes, global and detailed routing, finish and GDS with the lane's GDS inside; a timing ECO on the routed database (`flow/eco_top.tcl`, runs/top_eco.rst) goes before the finish unless `TOP_ECO=0` |
