@@ -29,7 +29,9 @@ fifth (runs/picture_tiles.rst): lanes reused tiles of the previous
 picture, tile rows past 511 and CU positions past 4,095 samples wrapped,
 the PLL pins followed the control registers while both resets were low,
 and the abstract left M4 to M6 open in a corner of the PLL's body. Each
-RTL fault has a bench test that fails on the RTL before the mend. LANE_STATUS_LINE
+RTL fault has a bench test that fails on the RTL before the mend.
+The lane was built again from the mended RTL (L13), and sign-off's slack
+and electrical checks of it pass.
 The top has not yet been built from the mended RTL and lane, so every
 figure of the top below is release 1.0's, from the RTL before the mend.
 
