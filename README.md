@@ -107,21 +107,22 @@ scanned, since the kit has no scan flop with an asynchronous input
 ## Targets
 
 Every figure below comes from the release run at e322021 (runs/release.rst)
-unless the row names another run.
+unless the row names another run. Figures marked main are those of the
+mended RTL and of L13 (runs/picture_tiles.rst).
 
 | Target | Limit | Release run | Other run |
 | --- | --- | --- | --- |
-| Bench on the RTL | every run passes | all pass at both levels (16 and 14 items); the top's runs took 50.2 s, over the 40 s past which the tool notes that gatesim and mutants slow down | |
-| Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%; engine 90% (27 of 30) and 100% | |
-| Coverage, lines and branches | 90% each | lane 99.65% and 99.02%; engine 99.75% and 99.30% | |
-| CTU cycles, slowest full CTU | 68,600 | 67,171 on the bench's workload; the budget holds up to about 35,500 beats of distinct missed tiles a CTU, and content that needs more misses it (doc/plan.rst, CTU budget) | **Missed** at the ports on a B picture with `SCALE_L0` -14.6 and `SCALE_L1` 14.4: 72,491 cycles for CTU (1,14) with 38,944 beats, and 36.6 million cycles for two frames against 35 million |
+| Bench on the RTL | every run passes | all pass at both levels (16 and 14 items); the top's runs took 50.2 s, over the 40 s past which the tool notes that gatesim and mutants slow down | main (runs/picture_tiles.rst): 17 and 15 runs pass, with the picture, reach, wide and tall cases and the PLL pin test; the top's runs took 42 s |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%; engine 90% (27 of 30) and 100% | main: engine 27 of 30, lane 26 of 30; the lane's four survivors have no test yet |
+| Coverage, lines and branches | 90% each | lane 99.65% and 99.02%; engine 99.75% and 99.30% | main: engine 99.75% and 99.19%, lane 99.65% and 98.79% |
+| CTU cycles, slowest full CTU | 68,600 | 67,171 on the bench's workload; the budget holds up to about 35,500 beats of distinct missed tiles a CTU, and content that needs more misses it (doc/plan.rst, CTU budget) | main: 67,375 on the workload; **Missed** at the ports on a B picture with `SCALE_L0` -14.6 and `SCALE_L1` 14.4: 72,491 cycles for CTU (1,14) with 38,944 beats, and 36.6 million cycles for two frames against 35 million |
 | Frame time, two frames with the row parity swapped | 17.5 million cycles a frame | 17,078,100 (the nine-row frame alone: 18,035,160) | |
-| History loop | 10 cycles | 9 | |
-| History write pending at a CU start | counted | 11 of 16 CU starts | |
-| Two-cycle paths of the functional SDC | launch registers stable in every capture | 339 list and 664 winner captures, no change | |
-| Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures |
+| History loop | 10 cycles | 9 | main: 9 |
+| History write pending at a CU start | counted | 11 of 16 CU starts | main: 11 of 16 |
+| Two-cycle paths of the functional SDC | launch registers stable in every capture | 339 list and 664 winner captures, no change | main: 477 list and 940 winner captures, no change |
+| Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures; L13 (main): -0.9 ps and +8.9 ps in the flow, +1.2 ps and +8.8 ps at sign-off, 0 router markers |
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | |
-| Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | |
+| Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L13: 145.584 x 203.818 um, 52.3% |
 | Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | **miss** on main after the tile drop and wider fields (runs/picture_tiles.rst): lane 50,059; engine's own 54,564, 51,633 of them logic; about 355,000 in all |
 | Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps |
 | Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps |
@@ -138,7 +139,7 @@ unless the row names another run.
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s | |
 | Scan chain length | 3,000 flops | 2,580 in the lane, at most 2,589 in the top | |
 | Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops | |
-| Four-state reset | passes | passes, 843 checks | |
+| Four-state reset | passes | passes, 843 checks | main: passes, 843 checks |
 | SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) | |
 | CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74 |
 
