@@ -82,6 +82,60 @@ proc eco_changed {cells_before nets_before} {
   return $changed
 }
 
+# Give the registers at the far end of a long leaf net their own buffer.
+# The tree builder clustered some port registers with registers 180 um
+# away (123 ps of clock slew at u_fill_ready_copy on T16f). Far registers
+# are grouped within 40 um, and each group gets a buffer at its centre.
+proc eco_split_clock_leaves {clock_slew_limit} {
+  set far {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      dict lappend far [[$iterm getNet] getName] $iterm
+    }
+  }
+  set splits 0
+  dict for {name iterms} $far {
+    set groups {}
+    foreach iterm [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}}}} $iterms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] gx gy
+        if {abs($x - $gx) + abs($y - $gy) <= 40000} {
+          lset groups $index 1 [concat [lindex $groups $index 1] [list $iterm]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y] [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      set members [lindex $group 1]
+      set sx 0
+      set sy 0
+      set pins {}
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      set count [llength $members]
+      set cell [expr {$count > 8 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [expr {$sx / $count / 1000.0}] [expr {$sy / $count / 1000.0}]] \
+        -buffer_name clk_leaf_split_$splits -net_name clk_leaf_split_${splits}_net
+      incr splits
+    }
+  }
+  return [list $splits [dict size $far]]
+}
+
 # Save and restore a net's global route guides
 proc save_guides {net} {
   set guides {}

@@ -14,6 +14,7 @@ set_layers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_3_eco_in.spef
+set_clock_wire_layer
 estimate_parasitics -placement
 foreach scene [get_scenes *] {
   read_spef -corner $scene $out/5_3_eco_in.spef
@@ -21,6 +22,13 @@ foreach scene [get_scenes *] {
 read_constraints $::env(SDC_FILE)
 report_stage 5_3_eco_in
 lassign [eco_snapshot] cells_before nets_before
+
+# Give the far registers of a clock leaf their own buffer where their
+# clock slew reads over 70 ps at the slow corner, near sign-off's 60 ps
+# at the typical one. L13's new route of its leaves left the select of
+# the bank read words at 67.7 ps typical (82.2 ps slow).
+lassign [eco_split_clock_leaves 70] splits split_nets
+puts "eco: $splits leaf splits for $split_nets clock nets over 70 ps"
 
 # Mend slew and load on the extracted wires. L12's select of the bank read
 # words (data_bank, 91 loads on one BUFx6f) passed global route and came

@@ -922,7 +922,7 @@ is at the fast corner. DRC is the detailed router's marker count.
      - :doc:`picture_tiles`
    * - L13
      - merge_lane
-     - make with the outline held at 29,700 um2 and the lane ECO (slew, setup and hold on the extracted wires, every net routed again); sign-off's slack and electrical pass
+     - make with the outline held at 29,700 um2 and the lane ECO (slew, setup and hold on the extracted wires, every net routed again); whole sign-off passes 28 checks and fails clocks (3 clock pins over 60 ps at TT)
      - -0.9 (flow); +1.2 (sign-off)
      - -1.2
      - +8.9 (fast)

@@ -161,3 +161,17 @@ setup (3 endpoints) and +8.9 ps fast hold with no slew, load or fanout
 violation. Sign-off's timing of the same database passes: slack 36 of 36
 (+1.2 ps setup, +8.8 ps hold) and electrical 13 of 13
 (``signoff run --only slack,electrical``).
+
+L13's whole sign-off passed 28 checks and failed one, clocks:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 922 s
+         fail slew/func/TT: 67.725 ps (at most 60), u_cache.data_bank[1]$_DFF_P_/CLK; 3 of 10477 pins over
+
+The ECO routes the clock leaves again with the rest, and on its new route
+the leaf of ``data_bank`` read 82.2 ps at the slow corner, where L12 had
+passed. The lane ECO now gives the far registers of each clock leaf over
+70 ps at the slow corner a buffer of their own before the repair, with the
+top ECO's leaf split (moved into flow/eco_common.tcl). Run L14 is L13's
+routed database through that ECO.
