@@ -930,6 +930,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      - 0
      - 68,560
      - :doc:`picture_tiles`
+   * - L14
+     - merge_lane
+     - L13's routed database through the lane ECO with the clock leaf split, finish, views; whole sign-off: SIGNOFF PASS, 29 checks
+     - +0.4 (flow); +2.8 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 68,567
+     - :doc:`picture_tiles`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

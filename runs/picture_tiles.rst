@@ -175,3 +175,33 @@ passed. The lane ECO now gives the far registers of each clock leaf over
 70 ps at the slow corner a buffer of their own before the repair, with the
 top ECO's leaf split (moved into flow/eco_common.tcl). Run L14 is L13's
 routed database through that ECO.
+
+L14 is L13's routed database through the lane ECO with the leaf split (3
+leaves split, 20 buffers for slew, 45 for hold, 0 router markers). Its
+finish read +0.4 ps slow setup and +6.9 ps fast hold with no slew, load
+or fanout violation, and its whole sign-off (make signoff's lane part)
+passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed, 1127 s
+   SIGNOFF PASS merge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: L14 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - func SS setup, func FF hold
+     - +2.8 ps (``fill_valid`` into a fill buffer gate's enable), +6.9 ps
+   * - port skew at SS, clock slew at TT
+     - 30.4 ps, 53.4 ps
+   * - static IR drop
+     - VDD 0.22%, VSS 0.20%
+   * - power on the bench's workload
+     - 32.4 mW (the SRAMs' share assumed)
+   * - outline, utilization
+     - 145.584 x 203.818 um (29,673 um2), 52.3%
+   * - mutants caught, all and control
+     - 86.7%, 100%

@@ -30,8 +30,8 @@ picture, tile rows past 511 and CU positions past 4,095 samples wrapped,
 the PLL pins followed the control registers while both resets were low,
 and the abstract left M4 to M6 open in a corner of the PLL's body. Each
 RTL fault has a bench test that fails on the RTL before the mend.
-The lane was built again from the mended RTL (L13), and sign-off's slack
-and electrical checks of it pass.
+The lane was built again from the mended RTL by make (L14) and is signed
+off: SIGNOFF PASS, 29 checks.
 The top has not yet been built from the mended RTL and lane, so every
 figure of the top below is release 1.0's, from the RTL before the mend.
 
@@ -113,7 +113,7 @@ scanned, since the kit has no scan flop with an asynchronous input
 
 Every figure below comes from the release run at e322021 (runs/release.rst)
 unless the row names another run. Figures marked main are those of the
-mended RTL and of L13 (runs/picture_tiles.rst).
+mended RTL and of its lane L14 (runs/picture_tiles.rst).
 
 | Target | Limit | Release run | Other run |
 | --- | --- | --- | --- |
@@ -125,9 +125,9 @@ mended RTL and of L13 (runs/picture_tiles.rst).
 | History loop | 10 cycles | 9 | main: 9 |
 | History write pending at a CU start | counted | 11 of 16 CU starts | main: 11 of 16 |
 | Two-cycle paths of the functional SDC | launch registers stable in every capture | 339 list and 664 winner captures, no change | main: 477 list and 940 winner captures, no change |
-| Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures; L13 (main): -0.9 ps and +8.9 ps in the flow, +1.2 ps and +8.8 ps at sign-off, 0 router markers |
-| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | |
-| Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L13: 145.584 x 203.818 um, 52.3% |
+| Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures; L14 (main): +0.4 ps and +6.9 ps in the flow, +2.8 ps and +6.9 ps at sign-off, 0 router markers |
+| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | L14 (main): SIGNOFF PASS, 29 checks; 32.4 mW |
+| Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L14: 145.584 x 203.818 um, 52.3% |
 | Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | **miss** on main after the tile drop and wider fields (runs/picture_tiles.rst): lane 50,059; engine's own 54,564, 51,633 of them logic; about 355,000 in all |
 | Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps |
 | Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps |
@@ -138,7 +138,7 @@ mended RTL and of L13 (runs/picture_tiles.rst).
 | Flat timing across both levels | 0 | func slow setup -71.1 ps (106 endpoints), hold -43.9 ps slow and -78.4 ps fast; shift hold -50.0 ps slow and -77.1 ps fast; the top's own misses | |
 | PLL pins in flat timing | every pin listed | 15 pins; lock +612.2 ps setup at func slow, hold a false path; the rest untimed with their reasons (doc/integration.rst) | |
 | Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.24% (8.66 mV), VSS 1.28% (8.96 mV), VDDA 0.41% (2.90 mV at the PLL), on 211.4 mW with each lane at its own sign-off's 32.4 mW; estimates, since the SRAM power is assumed | |
-| Static IR drop, lane's share | 0.5% | VDD 0.30%, VSS 0.27% | |
+| Static IR drop, lane's share | 0.5% | VDD 0.30%, VSS 0.27% | L14: VDD 0.22%, VSS 0.20% |
 | Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.548%, VDDA 0.414% (`make ir-split`) | |
 | drc, lvs, equiv, rtl, gatesim, crossings, structure, placement, grid, macros, power, ir, corners, parasitics of the routed top | pass | pass; drc on 562 of 2,808 windows | |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s | |
