@@ -146,7 +146,7 @@ mended RTL and of its lane L14 (runs/picture_tiles.rst).
 | Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops | |
 | Four-state reset | passes | passes, 843 checks | main: passes, 843 checks |
 | SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) | |
-| CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74 |
+| CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74; main: a clean clone of c954436 with an empty HOME passed in 3,296 s at CI_THREADS=6, beside a lane ECO and the top's build; the function parts grew with the series run (lane 2,086 s there) |
 
 ## Building
 
