@@ -940,6 +940,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      - 0
      - 68,567
      - :doc:`picture_tiles`
+   * - T19
+     - merge_engine
+     - make signoff's top from the mended RTL with L14's views (placement and tree on 8 threads), through the tree; its repair had not finished
+     - -0.9 (placement); -294.5 (tree, before repair)
+     - -1.4 (placement)
+     - -113.6 (fast, tree, before repair)
+     - not routed
+     - not routed
+     - 83,202 placed
+     - :doc:`picture_tiles`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

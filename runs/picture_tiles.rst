@@ -205,3 +205,36 @@ passed:
      - 145.584 x 203.818 um (29,673 um2), 52.3%
    * - mutants caught, all and control
      - 86.7%, 100%
+
+Top
+---
+
+T19 is the top from the mended RTL with L14's views, started by
+``make signoff`` from synthesis, with placement and the tree on 8
+threads. Its first steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Result
+   * - 1_synth to 3_scan
+     - 569
+     - 54,564 synthesized cells
+   * - 4_gpl, 4_place
+     - 1,190, 679
+     - -0.9 ps slow setup after placement repair, 71.0% utilization,
+       83,202 cells
+   * - 4_cts_tree
+     - 400
+     - top registers 808.8 to 855.6 ps at SS (median 831.4), lane clock
+       pins 517.7 to 526.5 ps; before repair -294.5 ps func slow setup
+       (818 failing), -123.8 ps slow hold, -113.6 ps fast hold
+
+The worst fast hold before repair is the north input ``ref_fill_valid``
+into ``fill_offered``, whose clock arrives 106 ps after that of the
+reference register, the known north input case (runs/top_north_clock.rst).
+The worst setup endpoints before repair were not read. The tree's repair
+(4_cts) was running when this record was written, and no later step of
+T19 has run.
