@@ -235,6 +235,12 @@ threads. Its first steps:
 The worst fast hold before repair is the north input ``ref_fill_valid``
 into ``fill_offered``, whose clock arrives 106 ps after that of the
 reference register, the known north input case (runs/top_north_clock.rst).
-The worst setup endpoints before repair were not read. The tree's repair
-(4_cts) was running when this record was written, and no later step of
-T19 has run.
+The worst setup endpoint before repair, read on placement estimates of
+``4_cts_tree.odb``, is the enable of the fill head's clock gate
+(``u_fill_head_gate``) from ``fill_offered``, -294.5 ps: the gate sits in
+the middle column's tree and is clocked 369 ps before ``fill_offered`` in
+the north group, and the net from the north port region to it runs
+through four placement buffers with 335 ps of delay. The next are the
+neighbour store's entry gates (-159.1 ps and less) and the miss arbiter's
+``head_select`` (-121.9 ps). The tree's repair (4_cts) was running when
+this record was written, and no later step of T19 has run.
