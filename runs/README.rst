@@ -943,7 +943,7 @@ is at the fast corner. DRC is the detailed router's marker count.
    * - T19
      - merge_engine
      - make signoff's top from the mended RTL with L14's views (placement and tree on 8 threads), through the tree; its repair had not finished
-     - -0.9 (placement); -294.5 (tree, before repair)
+     - -0.9 (placement); -294.5 (tree, before repair); -50.5 (after the first setup repair)
      - -1.4 (placement)
      - -113.6 (fast, tree, before repair)
      - not routed

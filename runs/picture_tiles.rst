@@ -242,5 +242,8 @@ the middle column's tree and is clocked 369 ps before ``fill_offered`` in
 the north group, and the net from the north port region to it runs
 through four placement buffers with 335 ps of delay. The next are the
 neighbour store's entry gates (-159.1 ps and less) and the miss arbiter's
-``head_select`` (-121.9 ps). The tree's repair (4_cts) was running when
-this record was written, and no later step of T19 has run.
+``head_select`` (-121.9 ps). The tree's first setup repair brought func
+slow setup to -50.5 ps (270 failing endpoints; T17 read -50.1 ps after
+its whole repair), with hold at -110.7 ps slow and -107.5 ps fast before
+the hold repair. That hold repair was running when this record was
+written, and no later step of T19 has run.
