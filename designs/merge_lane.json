@@ -99,7 +99,8 @@
       "+test=select +case=select",
       "+test=stalls +case=column +seed=1",
       "+test=stalls +case=small +cus=6 +seed=2",
-      "+test=series +case=picture,reach,wide,tall"
+      "+test=series +case=picture,reach,wide,tall",
+      "+test=cycles +case=resident"
     ]
   },
   "spec": "doc/plan.rst",

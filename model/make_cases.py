@@ -376,6 +376,20 @@ def run_case(spec):
     return data
 
 
+def run_stream(spec, reference, records, beats):
+    """Evaluate a record and source stream built by hand, with its tile traffic"""
+    engine = mm.MergeEngine(reference, spec.config())
+    tracker = tt.TileTracker()
+    data = CaseData(spec, spec.config(), records=records, beats=beats, reference=reference)
+    for report in engine.run(records, beats):
+        data.reports.append(report)
+        data.traffic.append(tracker.process(report))
+    data.tiles = table_tiles(data.reports)
+    if engine.order_error:
+        raise AssertionError(f"{spec.name}: record stream out of order")
+    return data
+
+
 def tile_beats(reference, tile):
     lst, ref, tx, ty = mm.tile_fields(tile)
     samples = reference.block(lst, ref, 48 * tx, 8 * ty, 48, 8)
@@ -1238,13 +1252,7 @@ def build_reach():
         records.append(record(mm.Motion(), mm.KIND_COLLOCATED))
         beats.extend(mm.block_to_beats(np.tile(last_row[x0:x0 + cu.size], (cu.size, 1))))
 
-    engine = mm.MergeEngine(reference, spec.config())
-    tracker = tt.TileTracker()
-    data = CaseData(spec, config, records=records, beats=beats, reference=reference)
-    for report in engine.run(records, beats):
-        data.reports.append(report)
-        data.traffic.append(tracker.process(report))
-    data.tiles = table_tiles(data.reports)
+    data = run_stream(spec, reference, records, beats)
 
     # Check the first result and the reach of B1
     first = data.reports[0]
@@ -1294,6 +1302,57 @@ def build_far(spec):
           f"tile rows {rows[0]} to {rows[-1]}")
     if reach > FAR_REACH:
         raise AssertionError(f"{spec.name}: a candidate vector reaches beyond 16 samples")
+    return data
+
+
+# Resident case: bi-predicted candidates whose tiles the first CU fetches for the whole CTU
+
+RESIDENT_MOTION = mm.Motion(mv0x=135, mv0y=37, mv1x=-91, mv1y=57, dir=3)
+RESIDENT_COLLOCATED = mm.Motion(mv0x=140, mv0y=30, dir=1)
+
+
+def read_tiles(motion, x0, y0, size):
+    return {tile for stripe in range(size // 4) for lst in motion.lists()
+            for tile in tt.stripe_tiles(motion, x0, y0, size, stripe, lst)}
+
+
+def build_resident():
+    """CTU (0, 0) of a 32x32 B picture, where every 16x16 CU reads only tiles that the 32x32 CU fetched"""
+    spec = CaseSpec("resident", 32, 32, qp=30, scale_l0=256, scale_l1=-256, ref_config=0x10, ctus=[(0, 0)],
+                    texture_seed=24)
+    config = spec.config()
+    reference = SyntheticReference(Texture(random.Random("resident/texture")), spec.width, spec.height,
+                                   REF_OFFSETS, spec.texture_seed * 1000)
+    records = [mm.KIND_HEADER << 93]
+    records.extend(record(RESIDENT_MOTION, kind) for kind in NEIGHBOUR_KINDS)
+
+    # Make every source block the bi-prediction of the neighbours' motion, so that it wins every CU
+    beats = []
+    for cu in mm.evaluated_units(config, 0, 0):
+        x0, y0 = cu.origin(0, 0)
+        records.append(record(RESIDENT_COLLOCATED, mm.KIND_COLLOCATED))
+        ys, xs = np.mgrid[y0:y0 + cu.size, x0:x0 + cu.size]
+        block = mm.predict(reference, RESIDENT_MOTION, x0, y0, cu.size) + hash_noise(xs, ys, 24999, 2)
+        beats.extend(mm.block_to_beats(np.clip(block, 0, mm.SAMPLE_MAX)))
+
+    data = run_stream(spec, reference, records, beats)
+
+    # Check that every lane scores a bi-predicted candidate and misses only in the first CU
+    motions = {motion for report in data.reports for motion, _ in report.entries}
+    print(f"resident: {len(data.reports)} CUs, {len(motions)} distinct candidates, lane misses "
+          f"{[item.misses for item in data.traffic]}")
+    if any(len(motion.lists()) != 2 for motion in motions):
+        raise AssertionError("resident: a candidate uses one list")
+    if any(sum(item.misses) for item in data.traffic[1:]) or min(data.traffic[0].misses) == 0:
+        raise AssertionError("resident: a CU after the first misses, or a lane never misses")
+
+    # Check that every tile of a set is read, so that no fill of the first CU lands after its result
+    for report in data.reports:
+        for motion, _ in report.entries:
+            unread = set(tt.candidate_tiles(motion, report.x0, report.y0, report.cu.size)) \
+                - read_tiles(motion, report.x0, report.y0, report.cu.size)
+            if unread:
+                raise AssertionError(f"resident: CU at ({report.x0}, {report.y0}) requests {len(unread)} unread tiles")
     return data
 
 
@@ -1449,7 +1508,8 @@ def main():
                 ("picture", build_picture),
                 ("reach", build_reach),
                 ("wide", lambda: build_far(wide_spec())),
-                ("tall", lambda: build_far(tall_spec()))]
+                ("tall", lambda: build_far(tall_spec())),
+                ("resident", build_resident)]
     total = 0
     for name, build in builders:
         print(f"{name}: building")

@@ -161,7 +161,7 @@ def test_column_zero_header_drops_every_tile():
 
 
 @pytest.mark.parametrize("name", ["workload", "bottom", "small", "storm", "zero", "select", "column", "filter",
-                                  "history", "picture", "reach", "wide", "tall"])
+                                  "history", "picture", "reach", "wide", "tall", "resident"])
 def test_committed_case_reproduces(name):
     folder = CASES / name
     if not folder.is_dir():

@@ -105,13 +105,72 @@ the PLL's start, and with it the bench's random cache timing.
 
 The engine's three surviving mutants are the three of
 runs/bench_mutants.rst that no run can reach (a tail count bit,
-``second_list`` and bit 9 of the CU count). The lane's four are listed
-here and have no test yet: ``interpolator.sv:266`` (``push`` inverted in
-the window's next-pass term), ``interpolator.sv:101`` (``read_count != 0``
-stuck at 1 in ``read_issue``), ``tile_cache.sv:251`` (bank 1's stage
-parity inverted, which can end a fill before its last beat in bank 1 is
-written) and ``tile_cache.sv:220`` (a beat outside every open fill never
-leaves the fill buffer, which no run sends).
+``second_list`` and bit 9 of the CU count). The lane had four, and one of
+them now has a test. The other three cannot be reached by any input that
+the interface allows.
+
+.. list-table:: Lane survivors
+   :header-rows: 1
+
+   * - Mutant
+     - Now
+   * - ``interpolator.sv:266``, ``push`` inverted in the window's
+       next-pass term
+     - Caught by the lane run ``test=cycles,case=resident``. The window
+       then toggles in cycles without a push, so both passes of a stripe,
+       pushed three cycles apart, can get the same window, and the
+       second-list pass starts its lead-in only when the first pass ends.
+       Two of the four 16x16 CUs of the second pass came 393 cycles after
+       the previous result (turnaround 137, at most 64), against 302 and
+       306 on the RTL.
+   * - ``interpolator.sv:101``, ``read_count != 0`` stuck at 1 in
+       ``read_issue``
+     - Cannot be reached. The wait for a window that its previous pass
+       still holds never acts. The pass queue holds two passes and the
+       passes that read tiles take the two windows in turn, so the
+       previous pass of a window is two reading passes back. It has left
+       the queue, and released the window, before the next pass of that
+       window can enter.
+   * - ``tile_cache.sv:251``, bank 1's stage parity inverted
+     - Cannot be seen at the ports. A fill can count as complete while its
+       beat 29 still waits in bank 1's stage, or stay open while the next
+       fill's first bank 1 beat waits. The first read of a tile comes at
+       least five cycles after it completes (tags, pass command, queue,
+       read request), after the last reads of the passes ahead. Those come
+       at most every other cycle, because the six-row tail credit is full
+       by then and the vertical stage takes a row every two cycles. Bank 1
+       is therefore free for a cycle, and the beat is written, before the
+       tile is read. What is left moves pass starts and slot allocation by
+       a few cycles, which the specification leaves open (``MISS_COUNT``
+       depends on when fills complete).
+   * - ``tile_cache.sv:220``, a beat outside every open fill never leaves
+       the fill buffer
+     - Cannot be reached. A lane stores only beats with its ``fill_keep``
+       set. The miss arbiter passes a beat to the lanes only while its tag
+       is in use in the current epoch, with the tile and lane mask of the
+       tag's table entry, and every lane in that mask keeps the tile's slot
+       open until the fill's last beat is written. A beat of an old epoch,
+       or of a tag not in use, is taken and dropped in the spine. Only a
+       cache that mixed two fills of one tag, which the interface
+       specification forbids (Fill beat), could send a lane such a beat.
+
+The ``resident`` case (tests/cases/README.rst) keeps every candidate
+bi-predicted and every tile of the 16x16 CUs held. The ``cycles`` test runs
+it twice and holds the second pass to the turnaround limit. It adds one run
+to the lane bench, which now has twelve, and 1.5 s. The lane's runs took
+64 s in all on the loaded machine (``signoff run signoff/merge_lane.toml
+--only bench``, 16 of 16 items passed). The engine bench already has the
+twelve runs that the tool allows, so the run is in the lane bench only.
+``signoff run signoff/merge_lane.toml --only mutants`` then caught 27 of 30
+(90.0%, at least 85%) and 20 of 20 in control, against 26 of 30 before.
+
+For the three that remain, a copy of the RTL with probes (not kept) counted
+the conditions in the twelve lane runs, in the engine's ``history`` run and
+in eight more runs under stalls, back-pressure and storms. A first read
+with its window held and a kept beat outside every open fill never
+occurred. With the parity mutant in all six lanes every run passed, and no
+read met an unwritten stage beat of a completed tile. The longest run of
+bank 1 reads was 15 cycles.
 
 Lane layout
 -----------
