@@ -90,7 +90,7 @@ Known weaknesses, besides the open items:
 - The PLL's keep-out reaches 3.68 um outside the block's west and south edges (doc/integration.rst).
 - Power and IR figures rest on the typical-only SRAM model and are estimates.
 - The CTU budget misses on content whose CTUs need more than about 35,500 beats of distinct missed tiles, such as temporal candidates far from the spatial ones (doc/plan.rst, CTU budget).
-- The lane's four surviving mutants on main have no test yet (runs/picture_tiles.rst).
+- Three of the lane's mutants on main survive because no input that the interface allows reaches them (`interpolator.sv:101`, `tile_cache.sv:251` and `:220`; runs/picture_tiles.rst gives each reason). They have no test.
 - When both resets fall while the PLL runs at another ratio, its reset pin rises in the same instant as its dividers change to 2 and 21; the bench accepts that instant.
 - The first CU after each CTU header of column 0 waits until every tile request has been filled. Only the bench's workload measures the effect on throughput (67,375 cycles a CTU on main); the frame time was not measured again.
 - The lane ECO routes every net again, clock leaves included, so a leaf's clock slew can come out higher than before the ECO.
@@ -117,8 +117,8 @@ mended RTL and of its lane L14 (runs/picture_tiles.rst).
 
 | Target | Limit | Release run | Other run |
 | --- | --- | --- | --- |
-| Bench on the RTL | every run passes | all pass at both levels (16 and 14 items); the top's runs took 50.2 s, over the 40 s past which the tool notes that gatesim and mutants slow down | main (runs/picture_tiles.rst): 17 and 15 runs pass, with the picture, reach, wide and tall cases and the PLL pin test; the top's runs took 42 s |
-| Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%; engine 90% (27 of 30) and 100% | main: engine 27 of 30, lane 26 of 30; the lane's four survivors have no test yet |
+| Bench on the RTL | every run passes | all pass at both levels (16 and 14 items); the top's runs took 50.2 s, over the 40 s past which the tool notes that gatesim and mutants slow down | main (runs/picture_tiles.rst): 17 and 16 items pass, with the picture, reach, wide and tall cases, the PLL pin test and, in the lane's bench, the resident case; the top's runs took 42 s |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%; engine 90% (27 of 30) and 100% | main: engine 27 of 30; lane 27 of 30 with the resident case, whose run catches `interpolator.sv:266`, and the other three out of reach of legal input |
 | Coverage, lines and branches | 90% each | lane 99.65% and 99.02%; engine 99.75% and 99.30% | main: engine 99.75% and 99.19%, lane 99.65% and 98.79% |
 | CTU cycles, slowest full CTU | 68,600 | 67,171 on the bench's workload; the budget holds up to about 35,500 beats of distinct missed tiles a CTU, and content that needs more misses it (doc/plan.rst, CTU budget) | main: 67,375 on the workload; **Missed** at the ports on a B picture with `SCALE_L0` -14.6 and `SCALE_L1` 14.4: 72,491 cycles for CTU (1,14) with 38,944 beats, and 36.6 million cycles for two frames against 35 million |
 | Frame time, two frames with the row parity swapped | 17.5 million cycles a frame | 17,078,100 (the nine-row frame alone: 18,035,160) | |
