@@ -942,13 +942,13 @@ is at the fast corner. DRC is the detailed router's marker count.
      - :doc:`picture_tiles`
    * - T19
      - merge_engine
-     - make signoff's top from the mended RTL with L14's views (placement and tree on 8 threads), through the tree; its repair had not finished
-     - -0.9 (placement); -294.5 (tree, before repair); -50.5 (after the first setup repair)
-     - -1.4 (placement)
-     - -113.6 (fast, tree, before repair)
+     - make signoff's top from the mended RTL with L14's views (placement and tree on 8 threads), through the tree and its repair
+     - -0.9 (placement); -294.5 (tree, before repair); -47.0 (after repair)
+     - -3,415 (after repair)
+     - -81.4 (fast, after repair)
      - not routed
      - not routed
-     - 83,202 placed
+     - 89,551 after the tree
      - :doc:`picture_tiles`
 
 Hold at placement is on port inputs with a zero minimum delay, before the

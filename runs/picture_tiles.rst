@@ -304,5 +304,18 @@ neighbour store's entry gates (-159.1 ps and less) and the miss arbiter's
 ``head_select`` (-121.9 ps). The tree's first setup repair brought func
 slow setup to -50.5 ps (270 failing endpoints; T17 read -50.1 ps after
 its whole repair), with hold at -110.7 ps slow and -107.5 ps fast before
-the hold repair. That hold repair was running when this record was
-written, and no later step of T19 has run.
+the hold repair.
+
+That repair was stopped with its session and ran again whole from
+``4_cts_tree.odb`` (4_cts, 3,851 s). Its end:
+
+.. code-block:: text
+
+   report: 4_cts utilization 71.3%, 89551 cells, 10530.8 um2, SLVT 0.0%
+   report: 4_cts func slow setup WNS -47.0 ps TNS -3415.4 ps, 242 failing
+   report: 4_cts func slow hold WNS -50.3 ps TNS -483.8 ps, 72 failing
+   report: 4_cts func fast hold WNS -81.4 ps TNS -4467.4 ps, 136 failing
+   report: 4_cts shift fast hold WNS -76.1 ps TNS -209.7 ps, 3 failing
+
+The hold repair's last endpoint was ``fill_offered`` (-83.9 ps after 930
+buffers), the north input case again.
