@@ -319,3 +319,32 @@ That repair was stopped with its session and ran again whole from
 
 The hold repair's last endpoint was ``fill_offered`` (-83.9 ps after 930
 buffers), the north input case again.
+
+The rest of T19's build, with make's defaults (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Result
+   * - 5_1_grt
+     - 2,514
+     - no overflow; -85.0 ps func slow setup before repair, -63.1 ps
+       after it (285 failing), -51.2 ps func fast hold, -53.1 ps shift
+       fast hold
+   * - 5_2_route
+     - 2,123
+     - 0 router markers; extracted, -63.3 ps slow setup (137 failing),
+       -69.3 ps fast hold (137 failing)
+   * - 5_3_eco
+     - 6,193
+     - 15 clock leaf splits on 12 nets, 103 slew buffers, setup repair to
+       0.0 ps on the nets' estimates, 322 hold buffers; 4,575 nets
+       changed and 68,640 kept, 0 router markers
+
+This is the first top run of the ECO with its steps in
+flow/eco_common.tcl. The leaf splits took setup from -63.3 to -83.9 ps
+before repair, and the fill head's clock gate enable was again the worst
+endpoint of its SLVT pass (-83.1 ps to -3.4 ps). The hold repair ended on
+``u_request_valid_port`` at -71.5 ps, the north input case.
