@@ -271,12 +271,13 @@ inside the engine, you must clock the reference-frame cache, the
 motion-context block and mode decision from ``clk_core_out``, and your
 clock tree must deliver it to their registers at the mean arrival of
 ``clk_core`` at the engine's registers. The port budgets of
-:doc:`interface` (Port budgets) count from that arrival. In the release's views
-(:doc:`budgets`, Core clock at the top) the mean arrival is 757.1 ps at the
-slow corner, 590.6 ps at the typical and 494.0 ps at the fast one, and
-``clk_core_out`` leaves 89.0 to 101.8 ps after the PLL output at the slow
-corner, so your tree from ``clk_core_out`` must add about 662 ps at the
-slow corner (444 ps at the fast one).
+:doc:`interface` (Port budgets) count from that arrival. In the views of
+T19, the top built from the current RTL (:doc:`budgets`, Core clock at the
+top), the mean arrival is 782.9 ps at the slow corner, 607.2 ps at the
+typical and 504.8 ps at the fast one, and ``clk_core_out`` leaves 88.2 to
+100.9 ps after the PLL output at the slow corner, so your tree from
+``clk_core_out`` must add about 688 ps at the slow corner (455 ps at the
+fast one).
 
 ``clk_ring`` has a trunk of its own from its south pin to the lanes. The
 ring ports use 4 ns of its 10 ns period outside the block.

@@ -94,7 +94,6 @@ Known weaknesses, besides the open items:
 - When both resets fall while the PLL runs at another ratio, its reset pin rises in the same instant as its dividers change to 2 and 21; the bench accepts that instant.
 - The first CU after each CTU header of column 0 waits until every tile request has been filled. Only the bench's workload measures the effect on throughput (67,375 cycles a CTU on main); the frame time was not measured again.
 - The lane ECO routes every net again, clock leaves included, so a leaf's clock slew can come out higher than before the ECO.
-- doc/budgets.rst and doc/pins_merge_engine.rst come from release 1.0's views and top, so doc/budgets.rst still gives the lane's old candidate, miss and fill tile widths; both are regenerated from the next top's views.
 - `make signoff` takes longer than one working session (about 6 hours of steps for the top and 3 for its sign-off). The release run was resumed four times, and the top's sign-off was started three times: the machine's memory stopped the first and its disk the second (runs/release.rst).
 
 The RTL was frozen at commit fabdc8e. Three changes have followed it, each
