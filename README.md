@@ -8,7 +8,7 @@ each, 24 in all), and sends the least merge cost and the least skip cost to
 mode decision. The core clock comes from `core_pll`, another team's PLL,
 delivered here as a black box whose views this repository writes.
 
-![Routed merge_engine, release 1.0](runs/merge_engine/route.png)
+![Routed merge_engine, T19 from the current RTL](runs/merge_engine/route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, throughput,
 clocks, floorplan and budgets) with [doc/interface.rst](doc/interface.rst)
