@@ -348,3 +348,36 @@ flow/eco_common.tcl. The leaf splits took setup from -63.3 to -83.9 ps
 before repair, and the fill head's clock gate enable was again the worst
 endpoint of its SLVT pass (-83.1 ps to -3.4 ps). The hold repair ended on
 ``u_request_valid_port`` at -71.5 ps, the north input case.
+
+The finish (6_final, 1,086 s) reads, on the extracted wires with each
+corner's SPEF:
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS -30.6 ps TNS -615.8 ps, 63 failing
+   report: 6_final slow hold WNS -26.8 ps TNS -755.3 ps, 55 failing
+   report: 6_final fast hold WNS -62.8 ps TNS -5234.3 ps, 136 failing
+   report: 6_final utilization 71.3%, 90273 cells, 10613.8 um2, SLVT 0.0%
+
+Flat timing of T19 with L14 (``make flat-timing``, 457,027 cells, no
+unannotated net):
+
+.. code-block:: text
+
+   mode   corner    cells  setup WNS   setup TNS  fails  hold WNS   hold TNS  fails
+   func   slow     457027      -30.6      -628.1     64     -17.9     -333.7     42
+   func   fast     457027      146.7         0.0      0     -52.3    -4119.0    223
+   shift  slow     457027      170.9         0.0      0     -21.5      -45.4      3
+   shift  fast     457027      509.2         0.0      0     -51.1     -141.4      3
+
+The PLL's lock path has 627.2 ps of setup slack at the slow corner. These
+misses are the top's own, as in release 1.0 (-71.1 ps setup, -78.4 ps fast
+hold there).
+
+The other project checks pass on main: four-state (843 checks), history
+loop (9 cycles), history write (11 of 16), multicycle (477 list and 940
+winner captures), scan shift of L14 (5 chains, longest 2,601 flops) and
+of T19 (29 chains, longest 2,634 flops), lane and top target checks, bump
+sources, pin orders (the top's is unchanged) and SLVT share (9 of 72,258
+cells in T19). The views of both levels were written, and doc/budgets.rst
+was generated from them.
