@@ -942,13 +942,13 @@ is at the fast corner. DRC is the detailed router's marker count.
      - :doc:`picture_tiles`
    * - T19
      - merge_engine
-     - make signoff's top from the mended RTL with L14's views (placement and tree on 8 threads), through the tree and its repair
-     - -0.9 (placement); -294.5 (tree, before repair); -47.0 (after repair)
-     - -3,415 (after repair)
-     - -81.4 (fast, after repair)
-     - not routed
-     - not routed
-     - 89,551 after the tree
+     - make signoff's top from the mended RTL with L14's views (8 threads), through the ECO, finish, GDS and views; whole sign-off not ended at this record: 14 groups pass, slack open (-30.6 ps setup, -52.3 ps fast hold), electrical fails (9 slew pins), size open
+     - -0.9 (placement); -47.0 (tree); -63.1 (global route); -63.3 (routed, extracted); -30.6 (finish)
+     - -615.8 (finish)
+     - -62.8 (fast, finish)
+     - 0
+     - 0
+     - 90,273
      - :doc:`picture_tiles`
 
 Hold at placement is on port inputs with a zero minimum delay, before the

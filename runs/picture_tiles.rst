@@ -381,3 +381,29 @@ of T19 (29 chains, longest 2,634 flops), lane and top target checks, bump
 sources, pin orders (the top's is unchanged) and SLVT share (9 of 72,258
 cells in T19). The views of both levels were written, and doc/budgets.rst
 was generated from them.
+
+T19's whole sign-off (``signoff run signoff/merge_engine.toml -j 8``)
+was started on its GDS beside the views. The groups that had ended when
+this record was written:
+
+.. code-block:: text
+
+   PASS  lock, design, equiv, structure, bench, coverage, rtl, gatesim,
+         mutants, grid, crossings, placement, parasitics, corners
+   OPEN  size         1 of 2 items passed (51,633 logic cells, bar 48,000)
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 9 pins over; worst wire30838/A 0.3395 ns (at most 0.32)
+   OPEN  slack        35 of 42 items passed
+           fail setup/func/SS: -0.03058 ns, u_candidate_loop.u_neighbour_store.fetch_select[15]
+                to u_candidate_loop.u_merge_list.eligible[4]; 63 of 23607 endpoints miss
+           fail hold/func/SS: -0.017903 ns, ref_fill_data[91] to fill_word[91]; 42 miss
+           fail hold/func/FF: -0.052263 ns, ref_req_ready to u_request_valid_port; 136 miss
+           fail hold/shift/FF: -0.057137 ns, ref_req_ready to u_request_valid_port; 136 miss
+
+Setup is 40.5 ps better than release 1.0's and 5 ps worse than T17i's, and
+its misses are the candidate loop's one-cycle paths again. Fast hold is
+26.1 ps better than the release's, on the same north inputs. The nine
+slew pins are new against the release; the nets were not looked into.
+drc, lvs, clocks, routing, power and ir had not ended, so the top has no
+verdict from this run, and ir-split and frame-time, which read its
+report, were not run.

@@ -30,38 +30,39 @@ picture, tile rows past 511 and CU positions past 4,095 samples wrapped,
 the PLL pins followed the control registers while both resets were low,
 and the abstract left M4 to M6 open in a corner of the PLL's body. Each
 RTL fault has a bench test that fails on the RTL before the mend.
-The lane was built again from the mended RTL by make (L14) and is signed
-off: SIGNOFF PASS, 29 checks.
-The top has not yet been built from the mended RTL and lane, so every
-figure of the top below is release 1.0's, from the RTL before the mend.
+
+Both levels were then built again from the mended RTL by `make signoff`:
+the lane as L14 and the top, with L14's views, as T19
+(runs/picture_tiles.rst).
+
+| Level | Verdict on main | Open items |
+| --- | --- | --- |
+| `merge_lane` | L14: SIGNOFF PASS, 29 checks | none |
+| `merge_engine` | T19: its whole sign-off (`signoff run signoff/merge_engine.toml`) had not ended when this was written, with drc, lvs, clocks, routing, power, ir and the other layout groups still running. Ended groups: 14 pass (lock, design, equiv, structure, bench, coverage, rtl, gatesim, mutants, grid, crossings, placement, parasitics, corners); slack open; electrical fails on 9 slew pins; size open | setup and hold (slack); the cell count, 51,633 logic cells against the size bar of 48,000 (size); the recorded figures (record); the groups that had not ended, as in the verdict |
+| Project checks | every check passes but flat timing; ir-split and frame-time need the top's finished sign-off report and were not run | flat timing, with the top's own misses; ir-split and frame-time not run |
+
+Each open item of the top stands in [signoff/pending](signoff/pending)
+with its figure and cause. The top's figures beside those of release 1.0
+and of T17i, the best routed top before the mend:
+
+| Item | T19 (main) | Release 1.0 | T17i | Cause |
+| --- | --- | --- | --- | --- |
+| Setup, func SS | -30.6 ps (63 endpoints), worst `u_neighbour_store.fetch_select[15]` into `u_merge_list.eligible[4]`; output setup passes | -71.1 ps (105 endpoints) | -25.6 ps (35 endpoints) | one-cycle paths of the candidate loop; the ECO repairs them on placement estimates of the nets it changes, and their new route takes part of that back |
+| Hold, FF | -52.3 ps func, -57.1 ps shift (136 endpoints); at SS -17.9 ps func, -27.7 ps shift | -78.4 ps func, -83.3 ps shift (137 endpoints) | -34.0 ps func, -38.4 ps shift | the north inputs into their port registers (`ref_req_ready` into `u_request_valid_port`): the input delays count from a reference register whose clock shares the trunk without reconvergence credit, and no hold buffer or clock shift fits both setup at SS and the port skew bar (runs/top_north_clock.rst) |
+| Flat timing with the lane (`make flat-timing`) | func slow setup -30.6 ps (64), hold -17.9 ps slow and -52.3 ps fast; shift hold -21.5 and -51.1 ps | -71.1 ps setup, -78.4 ps fast hold | | the top's own misses above |
+| Port skew and clock slew (clocks) | not ended when this was written | port skew 88.2 ps at SS against 47.6 ps | passes, 45.7 ps at FF | |
+| Slew (electrical) | 9 pins over 320 ps, the worst `wire30838/A` at 339.5 ps (SS) | passes | 4 pins 1.4 ps over at FF | pins on nets that the top ECO routed again; not looked into |
+
+## Release 1.0
 
 Release 1.0 (tag `v1.0`, commit e322021) is `make signoff` in a clean
 clone with an empty build/, with the lane's sign-off run again under the
-release bars (runs/release.rst). Its lane is signed off, and its top has
-open items in timing and clock skew.
-
-| Level | Release run's verdict | Open items |
-| --- | --- | --- |
-| `merge_lane` | SIGNOFF PASS (28 checks), and SIGNOFF PASS with `--release` | none |
-| `merge_engine` | SIGNOFF FAIL: 25 checks pass (drc, lvs, equiv, power, ir and routing among them); clocks and record fail, slack is open, and the electrical check failed only on a pending row that its pass made stale | setup, hold and output setup (slack); port skew (clocks); the recorded figures (record); the cell count, 53,133 against the size bar of 48,000 that the limits now set (size) |
-| Project checks | every check passes but flat timing | flat timing, with the top's own misses |
-
-Each open item of the top stands in [signoff/pending](signoff/pending)
-with its figure and cause. The release's top was built by make from
-synthesis. T17i, a top built from an earlier placement by the same steps,
-is the best routed database, and its figures are given beside the
-release's:
-
-| Open item | Release run | Best, T17i | Cause |
-| --- | --- | --- | --- |
-| Setup, func SS | -71.1 ps (105 endpoints), worst `u_request_valid_copy` into `u_miss_arbiter.request_pick[5]` | -25.6 ps (35 endpoints), worst `u_neighbour_store.fetch_select` into `u_merge_list.b1_same` | T17i: one-cycle paths of the candidate loop, which the ECO repaired to +0.1 ps on placement estimates of the nets that it changed and their route took back. The release: a worse placement (-85.3 ps after its tree against T17's -50.1 ps), whose worst paths were not looked into |
-| Hold, FF | -78.4 ps func, -83.3 ps shift (137 endpoints) | -34.0 ps func, -38.4 ps shift | the north inputs into their port registers (`ref_req_ready` into `u_request_valid_port`): the input delays count from a reference register whose clock shares the trunk without reconvergence credit, and no hold buffer or clock shift fits both setup at SS and the port skew bar (runs/top_north_clock.rst) |
-| Hold, SS and TT | func -43.9 ps SS (3), -66.5 ps TT (70); shift -53.8 ps SS (4), -73.2 ps TT (134) | passes at SS; TT -16.8 ps func, -23.5 ps shift | the same north inputs |
-| Output setup | -5.5 ps on `scan_out[3]` | passes | the ring's request synchronizer into the scan output's buffer |
-| Port skew | 88.2 ps at SS (`u_core_out` early), 60.1 ps at TT and 59.4 ps at FF (`u_fill_ready_port` late), against 47.6 ps | passes, 45.7 ps at FF | the release's tree on its own placement; not looked into |
-| Recorded figures | runs/signoff.csv holds T12q's figures | | a whole run with `--record` renews them once the top closes |
-
-## Release 1.0
+release bars (runs/release.rst). Its lane gave SIGNOFF PASS (28 checks),
+also with `--release`. Its top gave SIGNOFF FAIL with 25 checks passing
+(drc, lvs, equiv, power, ir and routing among them): slack was open,
+clocks failed on port skew, record failed on the figures of an older run,
+and electrical failed only on a pending row that its pass made stale.
+Every project check passed except flat timing.
 
 The release contains the RTL of both levels, the constraints of each mode,
 the flow that builds both levels to GDS with the ECO and the finish, the
@@ -74,7 +75,8 @@ records. `make views` builds the hand-off views of both levels from the
 final databases; no built view is committed.
 
 Signed off: `merge_lane`, with every check of the sign-off command passing
-at the release bars. Open: the top's timing and port skew, as above. The timing causes
+at the release bars. Open: the top's timing and port skew, as in the
+table of the status above. The timing causes
 are known: the north input hold needs wire delay on each input, and the
 candidate loop's one-cycle paths need a register stage in the RTL. The
 port skew of the release's tree was not looked into. The design is handed
@@ -112,7 +114,7 @@ scanned, since the kit has no scan flop with an asynchronous input
 
 Every figure below comes from the release run at e322021 (runs/release.rst)
 unless the row names another run. Figures marked main are those of the
-mended RTL and of its lane L14 (runs/picture_tiles.rst).
+mended RTL and of its lane L14 and top T19 (runs/picture_tiles.rst).
 
 | Target | Limit | Release run | Other run |
 | --- | --- | --- | --- |
@@ -125,27 +127,27 @@ mended RTL and of its lane L14 (runs/picture_tiles.rst).
 | History write pending at a CU start | counted | 11 of 16 CU starts | main: 11 of 16 |
 | Two-cycle paths of the functional SDC | launch registers stable in every capture | 339 list and 664 winner captures, no change | main: 477 list and 940 winner captures, no change |
 | Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures; L14 (main): +0.4 ps and +6.9 ps in the flow, +2.8 ps and +6.9 ps at sign-off, 0 router markers |
-| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | L14 (main): SIGNOFF PASS, 29 checks; 32.4 mW |
+| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | L14 (main): SIGNOFF PASS, 29 checks; 32.4 mW; again at 2b5ccf9 with the resident case: SIGNOFF PASS, 29 checks, mutants 90% |
 | Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L14: 145.584 x 203.818 um, 52.3% |
 | Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | **miss** on main after the tile drop and wider fields (runs/picture_tiles.rst): lane 50,059; engine's own 54,564, 51,633 of them logic; about 355,000 in all |
-| Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps |
-| Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps |
-| Top routed and extracted, before the ECO | 0 | -100.7 ps and -38.1 ps, 0 router markers | T17r: -56.2 ps and -33.1 ps at sign-off |
-| Top at sign-off, func SS setup and FF hold | 0 | -71.1 ps (105 endpoints) and -78.4 ps (137); shift FF hold -83.3 ps; output setup -5.5 ps | T17i: -25.6 ps and -34.0 ps, shift FF -38.4 ps |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | T17i: 4 pins 1.4 ps over at FF |
-| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | fail: port skew 88.2 ps at SS, 60.1 ps at TT, 59.4 ps at FF; clock slew passes, 56.2 ps at TT | T17i: pass, 45.7 ps at FF, 44.9 ps at TT |
-| Flat timing across both levels | 0 | func slow setup -71.1 ps (106 endpoints), hold -43.9 ps slow and -78.4 ps fast; shift hold -50.0 ps slow and -77.1 ps fast; the top's own misses | |
-| PLL pins in flat timing | every pin listed | 15 pins; lock +612.2 ps setup at func slow, hold a false path; the rest untimed with their reasons (doc/integration.rst) | |
+| Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps; T19 (main): -0.9 ps |
+| Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps; T19 (main): -47.0 ps and -81.4 ps |
+| Top routed and extracted, before the ECO | 0 | -100.7 ps and -38.1 ps, 0 router markers | T17r: -56.2 ps and -33.1 ps at sign-off; T19 (main): -63.3 ps and -69.3 ps, 0 router markers |
+| Top at sign-off, func SS setup and FF hold | 0 | -71.1 ps (105 endpoints) and -78.4 ps (137); shift FF hold -83.3 ps; output setup -5.5 ps | T17i: -25.6 ps and -34.0 ps, shift FF -38.4 ps; T19 (main): -30.6 ps (63) and -52.3 ps (136), shift FF -57.1 ps; output setup passes |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | T17i: 4 pins 1.4 ps over at FF; T19 (main): 9 pins over 320 ps, the worst 339.5 ps at SS |
+| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | fail: port skew 88.2 ps at SS, 60.1 ps at TT, 59.4 ps at FF; clock slew passes, 56.2 ps at TT | T17i: pass, 45.7 ps at FF, 44.9 ps at TT; T19 (main): its clocks group had not ended when this was written |
+| Flat timing across both levels | 0 | func slow setup -71.1 ps (106 endpoints), hold -43.9 ps slow and -78.4 ps fast; shift hold -50.0 ps slow and -77.1 ps fast; the top's own misses || T19 with L14 (main): func slow setup -30.6 ps (64), hold -17.9 ps slow and -52.3 ps fast; shift hold -21.5 ps slow and -51.1 ps fast |
+| PLL pins in flat timing | every pin listed | 15 pins; lock +612.2 ps setup at func slow, hold a false path; the rest untimed with their reasons (doc/integration.rst) || T19 (main): 15 pins; lock +627.2 ps |
 | Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.24% (8.66 mV), VSS 1.28% (8.96 mV), VDDA 0.41% (2.90 mV at the PLL), on 211.4 mW with each lane at its own sign-off's 32.4 mW; estimates, since the SRAM power is assumed | |
 | Static IR drop, lane's share | 0.5% | VDD 0.30%, VSS 0.27% | L14: VDD 0.22%, VSS 0.20% |
 | Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.548%, VDDA 0.414% (`make ir-split`) | |
 | drc, lvs, equiv, rtl, gatesim, crossings, structure, placement, grid, macros, power, ir, corners, parasitics of the routed top | pass | pass; drc on 562 of 2,808 windows | |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s | |
-| Scan chain length | 3,000 flops | 2,580 in the lane, at most 2,589 in the top | |
-| Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops | |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s || T19 (main): not ended when this was written; the 17 groups that had ended are in the status above |
+| Scan chain length | 3,000 flops | 2,580 in the lane, at most 2,589 in the top | main: 2,601 in L14, at most 2,634 in T19 |
+| Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops || main: passes, 5 chains of L14 and 29 of T19, longest 2,634 flops |
 | Four-state reset | passes | passes, 843 checks | main: passes, 843 checks |
-| SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) | |
-| CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74; main: a clean clone of c954436 with an empty HOME passed in 3,296 s at CI_THREADS=6, beside a lane ECO and the top's build; the function parts grew with the series run (lane 2,086 s there) |
+| SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) || main: lane 0%, T19 0.01% (9 of 72,258 cells) |
+| CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74; main: a clean clone of c954436 with an empty HOME passed in 3,296 s at CI_THREADS=6, beside a lane ECO and the top's build; the function parts grew with the series run (lane 2,086 s there); a clean clone of 2fc4372 passed in 3,190 s at CI_THREADS=6 beside the top's build |
 
 ## Building
 
