@@ -617,8 +617,15 @@ signoff`` and ran the sign-off command at each level.
    * - Frame time
      - 17,078,100 cycles a frame against 17,500,000
 
-The misses that remain are listed in signoff/pending, with the figures of
-T17i, a routed top from an earlier placement with the same steps, whose
+The current RTL, with the mended tile drop and wider fields, was built
+again as the lane L14 and the top T19. L14 signs off (SIGNOFF PASS, 29
+checks). T19 reads -30.6 ps of func SS setup and -52.3 ps of func FF hold
+at sign-off, on the same north inputs, with 9 pins over the slew limit
+(runs/picture_tiles.rst). Its drc, lvs, clock and power checks were not
+yet judged when this was written.
+
+The misses of release 1.0 are listed in signoff/pending beside T19's and
+the figures of T17i, a routed top from an earlier placement with the same steps, whose
 timing is better (setup -25.6 ps, hold -34.0 ps func FF). The north input
 hold cannot be closed by hold buffers or by clocking the north port
 registers earlier, within setup at SS and the port skew bar; the record
