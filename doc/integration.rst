@@ -621,8 +621,8 @@ The current RTL, with the mended tile drop and wider fields, was built
 again as the lane L14 and the top T19. L14 signs off (SIGNOFF PASS, 29
 checks). T19 reads -30.6 ps of func SS setup and -52.3 ps of func FF hold
 at sign-off, on the same north inputs, with 9 pins over the slew limit
-(runs/picture_tiles.rst). Its drc, lvs, clock and power checks were not
-yet judged when this was written.
+(runs/picture_tiles.rst). Its LVS passes. Its DRC, clock and power checks were not yet judged when
+this was written.
 
 The misses of release 1.0 are listed in signoff/pending beside T19's and
 the figures of T17i, a routed top from an earlier placement with the same steps, whose

@@ -942,7 +942,7 @@ is at the fast corner. DRC is the detailed router's marker count.
      - :doc:`picture_tiles`
    * - T19
      - merge_engine
-     - make signoff's top from the mended RTL with L14's views (8 threads), through the ECO, finish, GDS and views; whole sign-off not ended at this record: 14 groups pass, slack open (-30.6 ps setup, -52.3 ps fast hold), electrical fails (9 slew pins), size open
+     - make signoff's top from the mended RTL with L14's views (8 threads), through the ECO, finish, GDS and views; whole sign-off not ended at this record: 15 groups pass, slack open (-30.6 ps setup, -52.3 ps fast hold), electrical fails (9 slew pins), size open
      - -0.9 (placement); -47.0 (tree); -63.1 (global route); -63.3 (routed, extracted); -30.6 (finish)
      - -615.8 (finish)
      - -62.8 (fast, finish)

@@ -389,7 +389,7 @@ this record was written:
 .. code-block:: text
 
    PASS  lock, design, equiv, structure, bench, coverage, rtl, gatesim,
-         mutants, grid, crossings, placement, parasitics, corners
+         mutants, grid, crossings, placement, parasitics, corners, lvs
    OPEN  size         1 of 2 items passed (51,633 logic cells, bar 48,000)
    FAIL  electrical   7 of 13 items passed
            fail slew/func/SS: 9 pins over; worst wire30838/A 0.3395 ns (at most 0.32)
@@ -404,6 +404,6 @@ Setup is 40.5 ps better than release 1.0's and 5 ps worse than T17i's, and
 its misses are the candidate loop's one-cycle paths again. Fast hold is
 26.1 ps better than the release's, on the same north inputs. The nine
 slew pins are new against the release; the nets were not looked into.
-drc, lvs, clocks, routing, power and ir had not ended, so the top has no
+drc, clocks, routing, power and ir had not ended, so the top has no
 verdict from this run, and ir-split and frame-time, which read its
 report, were not run.

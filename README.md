@@ -38,7 +38,7 @@ the lane as L14 and the top, with L14's views, as T19
 | Level | Verdict on main | Open items |
 | --- | --- | --- |
 | `merge_lane` | L14: SIGNOFF PASS, 29 checks | none |
-| `merge_engine` | T19: its whole sign-off (`signoff run signoff/merge_engine.toml`) had not ended when this was written, with drc, lvs, clocks, routing, power, ir and the other layout groups still running. Ended groups: 14 pass (lock, design, equiv, structure, bench, coverage, rtl, gatesim, mutants, grid, crossings, placement, parasitics, corners); slack open; electrical fails on 9 slew pins; size open | setup and hold (slack); the cell count, 51,633 logic cells against the size bar of 48,000 (size); the recorded figures (record); the groups that had not ended, as in the verdict |
+| `merge_engine` | T19: its whole sign-off (`signoff run signoff/merge_engine.toml`) had not ended when this was written, with drc, clocks, routing, power, ir and the other layout groups still running. Ended groups: 15 pass (lock, design, equiv, structure, bench, coverage, rtl, gatesim, mutants, grid, crossings, placement, parasitics, corners, lvs); slack open; electrical fails on 9 slew pins; size open | setup and hold (slack); the cell count, 51,633 logic cells against the size bar of 48,000 (size); the recorded figures (record); the groups that had not ended, as in the verdict |
 | Project checks | every check passes but flat timing; ir-split and frame-time need the top's finished sign-off report and were not run | flat timing, with the top's own misses; ir-split and frame-time not run |
 
 Each open item of the top stands in [signoff/pending](signoff/pending)
@@ -142,7 +142,7 @@ mended RTL and of its lane L14 and top T19 (runs/picture_tiles.rst).
 | Static IR drop, lane's share | 0.5% | VDD 0.30%, VSS 0.27% | L14: VDD 0.22%, VSS 0.20% |
 | Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.548%, VDDA 0.414% (`make ir-split`) | |
 | drc, lvs, equiv, rtl, gatesim, crossings, structure, placement, grid, macros, power, ir, corners, parasitics of the routed top | pass | pass; drc on 562 of 2,808 windows | |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s || T19 (main): not ended when this was written; the 17 groups that had ended are in the status above |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s || T19 (main): not ended when this was written; the 18 groups that had ended are in the status above |
 | Scan chain length | 3,000 flops | 2,580 in the lane, at most 2,589 in the top | main: 2,601 in L14, at most 2,634 in T19 |
 | Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops || main: passes, 5 chains of L14 and 29 of T19, longest 2,634 flops |
 | Four-state reset | passes | passes, 843 checks | main: passes, 843 checks |
