@@ -432,10 +432,13 @@ slew of 48.6 and 30.6 ps against the 80 ps that its view allows.
 
 The reset and divider pins are driven from the PLL control registers on
 ``clk_ring``. The timer sees each as an endpoint without a check, because
-the view has none there, and you need none, since the pins change only
-while the PLL is held in reset. ``test_mode``, and the power-up reset from
-the moment both reset ports are low, hold them at the reset ratio, 2 and
-21, with the PLL in reset, whatever ``clk_ring`` does. ``clk_out`` has no arc
+the view has none there, and you need none, since the dividers change only
+while the PLL is held in reset. ``test_mode`` holds the reset pin at 1 and
+the dividers at the reset ratio, 2 and 21. The power-up reset holds the
+reset pin at 1 from the moment both reset ports are low, whatever
+``clk_ring`` does, and the dividers follow the registers, which the
+following ``clk_ring`` edges reset to 2 and 21 with the reset pin held.
+``clk_out`` has no arc
 in the view, so ``clk_core`` starts there with an ideal edge and a slew of
 0 ps, and the delay of the PLL's own output stage is in none of these
 figures. In the shift mode no clock is defined on ``clk_out`` and the clock
@@ -448,9 +451,10 @@ Both reset inputs are active low and asserted asynchronously. To start the
 block:
 
 #. Hold ``rst_core_n`` and ``rst_ring_n`` low together for at least the
-   time in the table below, with ``clk_ring`` running. The PLL is held in
-   reset with dividers 2 and 21 from the moment both are low, and the
-   ``clk_ring`` edges reset the PLL control registers to the same values.
+   time in the table below, with ``clk_ring`` running. The PLL's ``reset``
+   pin is 1 from the moment both are low, and the following ``clk_ring``
+   edges reset the PLL control registers, so the dividers go to 2 and 21
+   with the PLL held in reset.
    Set ``test_mode`` now if you are going to test.
 #. Release ``rst_ring_n``. The ring domain leaves reset four ``clk_ring``
    cycles later, and ``ring_in_ready`` rises.

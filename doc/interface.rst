@@ -764,12 +764,13 @@ Resets
    * - Event
      - Effect
    * - ``rst_core_n`` and ``rst_ring_n`` low together (power-up)
-     - Everything is reset, and the reset epoch returns to 0. The PLL pins
-       are held at ``reset`` 1 and dividers 2 and 21 from the moment both
-       are low, whatever ``clk_ring`` does, as they are in test mode. The
-       PLL control registers keep their values until ``clk_ring`` edges
-       reset them to the same values, and the pins follow the registers
-       again once the power-up reset is released on ``clk_ring``.
+     - Everything is reset, and the reset epoch returns to 0. The PLL's
+       ``reset`` pin is 1 from the moment both are low, whatever
+       ``clk_ring`` does. Its divider pins follow the PLL control
+       registers, which the following ``clk_ring`` edges reset to 2 and 21
+       while ``reset`` is held, so the dividers change only while the PLL
+       is already in reset. ``reset`` follows ``PLL_CTRL[0]`` again once
+       the power-up reset is released on ``clk_ring``.
    * - ``rst_core_n`` low alone
      - The core domain of the engine and of all lanes is reset: candidate
        and list logic, history tables, neighbour stores, tile tags, fill

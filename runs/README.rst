@@ -950,6 +950,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      - 0
      - 90,273
      - :doc:`picture_tiles`
+   * - B2
+     - merge_engine
+     - bench: test=testmode with the stricter PLL pin monitor and the 1.0 GHz step, on the RTL before and after the dividers' mend (3 errors before; 17 of 17 runs pass after)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`picture_tiles`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

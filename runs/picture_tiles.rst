@@ -407,3 +407,41 @@ slew pins are new against the release; the nets were not looked into.
 drc, clocks, routing, power and ir had not ended, so the top has no
 verdict from this run, and ir-split and frame-time, which read its
 report, were not run.
+
+PLL dividers under the power-up reset
+-------------------------------------
+
+T19's RTL forced the PLL's ``reset`` pin and its divider pins from one
+signal, ``test_mode`` or the power-up reset. When both reset ports fell
+while the PLL ran at another ratio, ``reset`` rose and the dividers moved
+to 2 and 21 in the same instant, and the bench's pin monitor accepted a
+divider change together with the rise of ``reset``.
+
+The monitor now fails a divider change unless ``reset`` was 1 before that
+instant and is 1 after it, checks ``reset`` at 1 whenever both resets are
+low, and checks 2 and 21 after each ``clk_ring`` edge under both resets.
+``test=testmode`` has a new step: the PLL started at dividers 1 and 10
+(1.0 GHz), then both resets with ``clk_ring`` running. On the RTL of
+commit 61038e5 that run fails three times, once in each step that takes
+both resets while the PLL runs:
+
+.. code-block:: text
+
+   ERROR at   698.301 ns: PLL dividers changed from 3 and 4 to 2 and 21, with reset 0 before and 1 after
+   ERROR at  1401.301 ns: PLL dividers changed from 1 and 10 to 2 and 21, with reset 0 before and 1 after
+   ERROR at  2098.301 ns: PLL dividers changed from 3 and 4 to 2 and 21, with reset 0 before and 1 after
+
+Mend: ``reset`` is forced by ``test_mode`` and the power-up reset, the
+dividers by ``test_mode`` alone. Under the power-up reset they follow the
+registers, which the next ``clk_ring`` edges reset to 2 and 21 with
+``reset`` held; at power-on and at the end of test mode they change only
+while ``reset`` is 1. With the mend the engine's bench passes 17 of 17
+(``signoff run --only bench``, 70 s of runs), with the same workload
+figures (67,375 cycles for the CTU, 34,208 fill beats). The engine's
+function groups (``--only lock,design,bench,coverage,mutants``) pass:
+coverage 99.75% of lines and 99.19% of branches, mutants 27 of 30 and 20
+of 20 in control, the same three survivors as above. The four-state reset
+simulation passes its 843 checks.
+
+T19 and its flat timing are from the RTL before this mend, which changes
+the select of the divider pins' multiplexers, so the top is built again.

@@ -29,6 +29,7 @@ module merge_engine_tb;
   localparam int LANE_FILLS = 8'h03;
   localparam int SLOW_DIV = 16'h0403;
   localparam int SCAN_DIV = 16'h7f01;
+  localparam int RUN_DIV = 16'h0a01;
   localparam real CORE_RESET_MIN_NS = 10.0;
 
   // Engine ports
@@ -290,9 +291,9 @@ module merge_engine_tb;
       fail($sformatf("PLL pins %s %s, expected reset 1, div_ref 2, div_fb 21", pll_pins(), when));
   endfunction
 
-  // Both resets low hold the PLL in reset at 2 and 21 at once, and the dividers change only while it is held.
-  // A change together with the rise of reset is accepted, because both resets falling while the PLL runs at
-  // another ratio must set reset and the dividers at once. Each change is judged 1 ps later, so that a
+  // Both resets low hold the PLL in reset at once, and the dividers change only while it is already held: a
+  // divider change fails unless reset was 1 before that instant and is 1 after it. From the first ring clock
+  // edge under both resets the dividers are at 2 and 21. Each change is judged 1 ps later, so that a
   // zero-delay glitch of a netlist does not count.
   logic       pll_reset_before;
   logic [3:0] pll_ref_before;
@@ -303,17 +304,24 @@ module merge_engine_tb;
     #0.001;
     if (pll_pins_armed) begin
       if ((pll_stimulus_pkg::pin_div_ref !== pll_ref_before || pll_stimulus_pkg::pin_div_fb !== pll_fb_before)
-          && pll_stimulus_pkg::pin_reset !== 1'b1)
+          && (pll_reset_before !== 1'b1 || pll_stimulus_pkg::pin_reset !== 1'b1))
         fail($sformatf("PLL dividers changed from %0d and %0d to %0d and %0d, with reset %b before and %b after",
                        pll_ref_before, pll_fb_before, pll_stimulus_pkg::pin_div_ref, pll_stimulus_pkg::pin_div_fb,
                        pll_reset_before, pll_stimulus_pkg::pin_reset));
-      if (!rst_core_n && !rst_ring_n)
-        check_pll_held("with both resets low");
+      if (!rst_core_n && !rst_ring_n && pll_stimulus_pkg::pin_reset !== 1'b1)
+        fail($sformatf("PLL pins %s with both resets low, expected reset 1", pll_pins()));
     end
     pll_reset_before = pll_stimulus_pkg::pin_reset;
     pll_ref_before = pll_stimulus_pkg::pin_div_ref;
     pll_fb_before = pll_stimulus_pkg::pin_div_fb;
   end
+
+  always @(posedge clk_ring)
+    if (pll_pins_armed && !rst_core_n && !rst_ring_n) begin
+      #1;
+      if (!rst_core_n && !rst_ring_n)
+        check_pll_held("after a ring clock edge with both resets low");
+    end
 
   // Arm the core checks at the first core clock edge after rst_core_n has
   // been held low for its minimum length. Until then the engine's release
@@ -1632,6 +1640,18 @@ module merge_engine_tb;
     #50;
     check_pll_held("50 ns after both resets fell");
 
+    // Take both resets with the PLL running at 1.0 GHz (dividers 1 and 10) and the ring clock running
+    note("pll: both resets with clk_ring running, PLL running at dividers 1 and 10");
+    restart_pll(RUN_DIV);
+    #3;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #0.5;
+    if (pll_stimulus_pkg::pin_reset !== 1'b1)
+      fail($sformatf("PLL pins %s 0.5 ns after both resets fell, expected reset 1", pll_pins()));
+    #50;
+    check_pll_held("50 ns after both resets fell from dividers 1 and 10");
+
     // Take them with the ring clock stopped, as at power-on
     note("pll: both resets with clk_ring stopped");
     restart_pll(SLOW_DIV);
@@ -1639,9 +1659,11 @@ module merge_engine_tb;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     #200;
-    check_pll_held("200 ns after both resets fell, with clk_ring stopped");
+    if (pll_stimulus_pkg::pin_reset !== 1'b1)
+      fail($sformatf("PLL pins %s 200 ns after both resets fell, with clk_ring stopped, expected reset 1", pll_pins()));
     ring_running = 1'b1;
     #50;
+    check_pll_held("50 ns after clk_ring started again under both resets");
 
     // Leave test mode 0.5 ns after both resets fall, before the next ring clock edge
     note("pll: test_mode falls 0.5 ns after both resets, with PLL_CTRL 0 and dividers 1 and 127");

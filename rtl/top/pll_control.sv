@@ -68,15 +68,18 @@ module pll_control (
     endcase
   end
 
-  // Hold the PLL in reset at its default ratio in test mode and while the
-  // power-up reset is asserted. That reset asserts at once, so the pins
-  // never show a scan pattern or power-up state before clk_ring runs.
+  // Hold the PLL in reset in test mode and, from the moment both reset
+  // ports are low, under the power-up reset, whatever clk_ring does. The
+  // dividers are forced to the reset ratio in test mode alone: under the
+  // power-up reset they follow the registers, which the clk_ring edges reset
+  // to 2 and 21 while the reset pin is held, so they change only while the
+  // PLL is already in reset.
   logic pll_forced;
 
   assign pll_forced = test_mode | ~rst_power_n;
   assign pll_hold = reset_bit;
   assign pll_reset = reset_bit | pll_forced;
-  assign pll_div_ref = pll_forced ? DIV_REF_RESET : div_ref;
-  assign pll_div_fb = pll_forced ? DIV_FB_RESET : div_fb;
+  assign pll_div_ref = test_mode ? DIV_REF_RESET : div_ref;
+  assign pll_div_fb = test_mode ? DIV_FB_RESET : div_fb;
 
 endmodule

@@ -8,7 +8,7 @@ each, 24 in all), and sends the least merge cost and the least skip cost to
 mode decision. The core clock comes from `core_pll`, another team's PLL,
 delivered here as a black box whose views this repository writes.
 
-![Routed merge_engine, T19 from the current RTL](runs/merge_engine/route.png)
+![Routed merge_engine, T19, from the RTL before the PLL dividers' mend](runs/merge_engine/route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, throughput,
 clocks, floorplan and budgets) with [doc/interface.rst](doc/interface.rst)
@@ -24,28 +24,32 @@ in [runs/](runs/README.rst).
 ## Status
 
 **Neither main nor release 1.0 is signed off.** After release 1.0 the RTL
-was mended for four faults shown at the ports, and the PLL abstract for a
-fifth (runs/picture_tiles.rst): lanes reused tiles of the previous
+was mended for five faults shown at the ports, and the PLL abstract for a
+sixth (runs/picture_tiles.rst): lanes reused tiles of the previous
 picture, tile rows past 511 and CU positions past 4,095 samples wrapped,
 the PLL pins followed the control registers while both resets were low,
-and the abstract left M4 to M6 open in a corner of the PLL's body. Each
-RTL fault has a bench test that fails on the RTL before the mend.
+the PLL's dividers changed in the same instant as its reset pin rose when
+both resets fell during a run, and the abstract left M4 to M6 open in a
+corner of the PLL's body. Each RTL fault has a bench test that fails on
+the RTL before the mend.
 
-Both levels were then built again from the mended RTL by `make signoff`:
-the lane as L14 and the top, with L14's views, as T19
-(runs/picture_tiles.rst).
+The lane was built from the mended RTL as L14, which the last mend (in
+the top alone) does not touch. The top was built as T19 from the RTL
+before the last mend, with L14's views (runs/picture_tiles.rst); the top
+of main's RTL has no layout yet, and the T19 figures below are those of
+the earlier RTL.
 
-| Level | Verdict on main | Open items |
+| Level | Verdict | Open items |
 | --- | --- | --- |
-| `merge_lane` | L14: SIGNOFF PASS, 29 checks | none |
-| `merge_engine` | T19: its whole sign-off (`signoff run signoff/merge_engine.toml`) had not ended when this was written, with drc, clocks, routing, power, ir and the other layout groups still running. Ended groups: 15 pass (lock, design, equiv, structure, bench, coverage, rtl, gatesim, mutants, grid, crossings, placement, parasitics, corners, lvs); slack open; electrical fails on 9 slew pins; size open | setup and hold (slack); the cell count, 51,633 logic cells against the size bar of 48,000 (size); the recorded figures (record); the groups that had not ended, as in the verdict |
-| Project checks | every check passes but flat timing; ir-split and frame-time need the top's finished sign-off report and were not run | flat timing, with the top's own misses; ir-split and frame-time not run |
+| `merge_lane` | L14 (main): SIGNOFF PASS, 29 checks | none |
+| `merge_engine` | main: no layout, so no verdict. T19 (the RTL before the dividers' mend): its whole sign-off (`signoff run signoff/merge_engine.toml`) did not end: its session stopped with drc, clocks, routing, power, ir and the other layout groups still running. Ended groups: 15 pass (lock, design, equiv, structure, bench, coverage, rtl, gatesim, mutants, grid, crossings, placement, parasitics, corners, lvs); slack open; electrical fails on 9 slew pins; size open | the layout of main's RTL and its sign-off; in T19: setup and hold (slack); the cell count, 51,633 logic cells against the size bar of 48,000 (size); the recorded figures (record); the groups that had not ended, as in the verdict |
+| Project checks | on T19 and L14, every check passes but flat timing; ir-split and frame-time need the top's finished sign-off report and were not run | flat timing, with the top's own misses; ir-split and frame-time not run |
 
 Each open item of the top stands in [signoff/pending](signoff/pending)
 with its figure and cause. The top's figures beside those of release 1.0
 and of T17i, the best routed top before the mend:
 
-| Item | T19 (main) | Release 1.0 | T17i | Cause |
+| Item | T19 | Release 1.0 | T17i | Cause |
 | --- | --- | --- | --- | --- |
 | Setup, func SS | -30.6 ps (63 endpoints), worst `u_neighbour_store.fetch_select[15]` into `u_merge_list.eligible[4]`; output setup passes | -71.1 ps (105 endpoints) | -25.6 ps (35 endpoints) | one-cycle paths of the candidate loop; the ECO repairs them on placement estimates of the nets it changes, and their new route takes part of that back |
 | Hold, FF | -52.3 ps func, -57.1 ps shift (136 endpoints); at SS -17.9 ps func, -27.7 ps shift | -78.4 ps func, -83.3 ps shift (137 endpoints) | -34.0 ps func, -38.4 ps shift | the north inputs into their port registers (`ref_req_ready` into `u_request_valid_port`): the input delays count from a reference register whose clock shares the trunk without reconvergence credit, and no hold buffer or clock shift fits both setup at SS and the port skew bar (runs/top_north_clock.rst) |
@@ -93,7 +97,6 @@ Known weaknesses, besides the open items:
 - Power and IR figures rest on the typical-only SRAM model and are estimates.
 - The CTU budget misses on content whose CTUs need more than about 35,500 beats of distinct missed tiles, such as temporal candidates far from the spatial ones (doc/plan.rst, CTU budget).
 - Three of the lane's mutants on main survive because no input that the interface allows reaches them (`interpolator.sv:101`, `tile_cache.sv:251` and `:220`; runs/picture_tiles.rst gives each reason). They have no test.
-- When both resets fall while the PLL runs at another ratio, its reset pin rises in the same instant as its dividers change to 2 and 21; the bench accepts that instant.
 - The first CU after each CTU header of column 0 waits until every tile request has been filled. Only the bench's workload measures the effect on throughput (67,375 cycles a CTU on main); the frame time was not measured again.
 - The lane ECO routes every net again, clock leaves included, so a leaf's clock slew can come out higher than before the ECO.
 - `make signoff` takes longer than one working session (about 6 hours of steps for the top and 3 for its sign-off). The release run was resumed four times, and the top's sign-off was started three times: the machine's memory stopped the first and its disk the second (runs/release.rst).
@@ -104,8 +107,8 @@ registers beside the gates (T12), every north, west and east handshake
 output and `rst_core_out_n` driven by a port register with nothing after
 it, with the north fill inputs going straight into registers (T14), and,
 after release 1.0, the tile drop at each CTU header of column 0, the wider
-tile and position fields and the PLL pins held from the power-up reset
-(runs/picture_tiles.rst). The port
+tile and position fields, and the PLL's reset pin held from the power-up
+reset with its dividers changing only under it (runs/picture_tiles.rst). The port
 registers and their copies (11 flops) clear asynchronously and are not
 scanned, since the kit has no scan flop with an asynchronous input
 (doc/design_review.rst, D3).
@@ -114,7 +117,8 @@ scanned, since the kit has no scan flop with an asynchronous input
 
 Every figure below comes from the release run at e322021 (runs/release.rst)
 unless the row names another run. Figures marked main are those of the
-mended RTL and of its lane L14 and top T19 (runs/picture_tiles.rst).
+mended RTL and of its lane L14. T19 is the top built from the RTL before
+the PLL dividers' mend, with L14's views (runs/picture_tiles.rst).
 
 | Target | Limit | Release run | Other run |
 | --- | --- | --- | --- |
@@ -130,23 +134,23 @@ mended RTL and of its lane L14 and top T19 (runs/picture_tiles.rst).
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | L14 (main): SIGNOFF PASS, 29 checks; 32.4 mW; again at 2b5ccf9 with the resident case: SIGNOFF PASS, 29 checks, mutants 90% |
 | Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L14: 145.584 x 203.818 um, 52.3% |
 | Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | **miss** on main after the tile drop and wider fields (runs/picture_tiles.rst): lane 50,059; engine's own 54,564, 51,633 of them logic; about 355,000 in all |
-| Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps; T19 (main): -0.9 ps |
-| Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps; T19 (main): -47.0 ps and -81.4 ps |
-| Top routed and extracted, before the ECO | 0 | -100.7 ps and -38.1 ps, 0 router markers | T17r: -56.2 ps and -33.1 ps at sign-off; T19 (main): -63.3 ps and -69.3 ps, 0 router markers |
-| Top at sign-off, func SS setup and FF hold | 0 | -71.1 ps (105 endpoints) and -78.4 ps (137); shift FF hold -83.3 ps; output setup -5.5 ps | T17i: -25.6 ps and -34.0 ps, shift FF -38.4 ps; T19 (main): -30.6 ps (63) and -52.3 ps (136), shift FF -57.1 ps; output setup passes |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | T17i: 4 pins 1.4 ps over at FF; T19 (main): 9 pins over 320 ps, the worst 339.5 ps at SS |
-| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | fail: port skew 88.2 ps at SS, 60.1 ps at TT, 59.4 ps at FF; clock slew passes, 56.2 ps at TT | T17i: pass, 45.7 ps at FF, 44.9 ps at TT; T19 (main): its clocks group had not ended when this was written |
-| Flat timing across both levels | 0 | func slow setup -71.1 ps (106 endpoints), hold -43.9 ps slow and -78.4 ps fast; shift hold -50.0 ps slow and -77.1 ps fast; the top's own misses || T19 with L14 (main): func slow setup -30.6 ps (64), hold -17.9 ps slow and -52.3 ps fast; shift hold -21.5 ps slow and -51.1 ps fast |
-| PLL pins in flat timing | every pin listed | 15 pins; lock +612.2 ps setup at func slow, hold a false path; the rest untimed with their reasons (doc/integration.rst) || T19 (main): 15 pins; lock +627.2 ps |
+| Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps; T19: -0.9 ps |
+| Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps; T19: -47.0 ps and -81.4 ps |
+| Top routed and extracted, before the ECO | 0 | -100.7 ps and -38.1 ps, 0 router markers | T17r: -56.2 ps and -33.1 ps at sign-off; T19: -63.3 ps and -69.3 ps, 0 router markers |
+| Top at sign-off, func SS setup and FF hold | 0 | -71.1 ps (105 endpoints) and -78.4 ps (137); shift FF hold -83.3 ps; output setup -5.5 ps | T17i: -25.6 ps and -34.0 ps, shift FF -38.4 ps; T19: -30.6 ps (63) and -52.3 ps (136), shift FF -57.1 ps; output setup passes |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | T17i: 4 pins 1.4 ps over at FF; T19: 9 pins over 320 ps, the worst 339.5 ps at SS |
+| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | fail: port skew 88.2 ps at SS, 60.1 ps at TT, 59.4 ps at FF; clock slew passes, 56.2 ps at TT | T17i: pass, 45.7 ps at FF, 44.9 ps at TT; T19: its clocks group had not ended when this was written |
+| Flat timing across both levels | 0 | func slow setup -71.1 ps (106 endpoints), hold -43.9 ps slow and -78.4 ps fast; shift hold -50.0 ps slow and -77.1 ps fast; the top's own misses || T19 with L14: func slow setup -30.6 ps (64), hold -17.9 ps slow and -52.3 ps fast; shift hold -21.5 ps slow and -51.1 ps fast |
+| PLL pins in flat timing | every pin listed | 15 pins; lock +612.2 ps setup at func slow, hold a false path; the rest untimed with their reasons (doc/integration.rst) || T19: 15 pins; lock +627.2 ps |
 | Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.24% (8.66 mV), VSS 1.28% (8.96 mV), VDDA 0.41% (2.90 mV at the PLL), on 211.4 mW with each lane at its own sign-off's 32.4 mW; estimates, since the SRAM power is assumed | |
 | Static IR drop, lane's share | 0.5% | VDD 0.30%, VSS 0.27% | L14: VDD 0.22%, VSS 0.20% |
 | Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.548%, VDDA 0.414% (`make ir-split`) | |
 | drc, lvs, equiv, rtl, gatesim, crossings, structure, placement, grid, macros, power, ir, corners, parasitics of the routed top | pass | pass; drc on 562 of 2,808 windows | |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s || T19 (main): not ended when this was written; the 18 groups that had ended are in the status above |
-| Scan chain length | 3,000 flops | 2,580 in the lane, at most 2,589 in the top | main: 2,601 in L14, at most 2,634 in T19 |
-| Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops || main: passes, 5 chains of L14 and 29 of T19, longest 2,634 flops |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s || T19: not ended when this was written; the 18 groups that had ended are in the status above |
+| Scan chain length | 3,000 flops | 2,580 in the lane, at most 2,589 in the top | 2,601 in L14, at most 2,634 in T19 |
+| Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops || passes, 5 chains of L14 and 29 of T19, longest 2,634 flops |
 | Four-state reset | passes | passes, 843 checks | main: passes, 843 checks |
-| SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) || main: lane 0%, T19 0.01% (9 of 72,258 cells) |
+| SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) || L14 0%, T19 0.01% (9 of 72,258 cells) |
 | CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74; main: a clean clone of c954436 with an empty HOME passed in 3,296 s at CI_THREADS=6, beside a lane ECO and the top's build; the function parts grew with the series run (lane 2,086 s there); a clean clone of 2fc4372 passed in 3,190 s at CI_THREADS=6 beside the top's build |
 
 ## Building
