@@ -272,11 +272,11 @@ motion-context block and mode decision from ``clk_core_out``, and your
 clock tree must deliver it to their registers at the mean arrival of
 ``clk_core`` at the engine's registers. The port budgets of
 :doc:`interface` (Port budgets) count from that arrival. In the views of
-T19, the top built from the current RTL (:doc:`budgets`, Core clock at the
-top), the mean arrival is 782.9 ps at the slow corner, 607.2 ps at the
-typical and 504.8 ps at the fast one, and ``clk_core_out`` leaves 88.2 to
-100.9 ps after the PLL output at the slow corner, so your tree from
-``clk_core_out`` must add about 688 ps at the slow corner (455 ps at the
+T20, the top built from the current RTL (:doc:`budgets`, Core clock at the
+top), the mean arrival is 774.2 ps at the slow corner, 601.9 ps at the
+typical and 501.4 ps at the fast one, and ``clk_core_out`` leaves 90.9 to
+103.7 ps after the PLL output at the slow corner, so your tree from
+``clk_core_out`` must add about 677 ps at the slow corner (451 ps at the
 fast one).
 
 ``clk_ring`` has a trunk of its own from its south pin to the lanes. The
@@ -621,14 +621,13 @@ signoff`` and ran the sign-off command at each level.
    * - Frame time
      - 17,078,100 cycles a frame against 17,500,000
 
-The current RTL, with the mended tile drop and wider fields, was built
-again as the lane L14 and the top T19. L14 signs off (SIGNOFF PASS, 29
-checks). T19 reads -30.6 ps of func SS setup and -52.3 ps of func FF hold
-at sign-off, on the same north inputs, with 9 pins over the slew limit
-(runs/picture_tiles.rst). Its LVS passes. Its DRC, clock and power checks were not yet judged when
-this was written.
+The current RTL was built again as the lane L15 and the top T20
+(runs/picture_tiles.rst). L15 signs off (SIGNOFF PASS, 29 checks), as
+L14 did before it. T20 reads -36.0 ps of slow setup and -46.7 ps of fast
+hold at its finish, on the candidate loop and the same north inputs; its
+whole sign-off had not ended when this was written.
 
-The misses of release 1.0 are listed in signoff/pending beside T19's and
+The misses of release 1.0 are listed in signoff/pending beside those of the current top and
 the figures of T17i, a routed top from an earlier placement with the same steps, whose
 timing is better (setup -25.6 ps, hold -34.0 ps func FF). The north input
 hold cannot be closed by hold buffers or by clocking the north port

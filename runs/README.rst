@@ -960,6 +960,26 @@ is at the fast corner. DRC is the detailed router's marker count.
      -
      -
      - :doc:`picture_tiles`
+   * - L15
+     - merge_lane
+     - make from an empty build/ with 61038e5's lane (the RTL, flow and constraints of main), to views; whole sign-off at 43eaf59: SIGNOFF PASS, 29 checks, with L14's figures
+     - +0.4 (flow); +2.8 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 68,567
+     - :doc:`picture_tiles`
+   * - T20
+     - merge_engine
+     - make's top of 43eaf59 (the dividers' mend) with L15's views (8 threads), through the ECO, finish, GDS and views
+     - +0.9 (placement); -52.9 (tree); -60.3 (global route); -63.6 (routed, extracted); -36.0 (finish)
+     - -461.7 (finish)
+     - -46.7 (fast, finish)
+     - 0
+     - 0
+     - 89,676
+     - :doc:`picture_tiles`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

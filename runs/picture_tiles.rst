@@ -445,3 +445,92 @@ simulation passes its 843 checks.
 
 T19 and its flat timing are from the RTL before this mend, which changes
 the select of the divider pins' multiplexers, so the top is built again.
+
+Both levels from the current RTL
+--------------------------------
+
+L15 is the lane built by ``make lane-gds lane-views`` from an empty
+build/, with the RTL, flow and constraints of commit 61038e5 (the
+dividers' mend touches only the top). It gives L14's figures again:
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS 0.4 ps TNS 0.0 ps, 0 failing
+   report: 6_final slow hold WNS 22.6 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast setup WNS 182.3 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast hold WNS 6.9 ps TNS 0.0 ps, 0 failing
+   report: 6_final utilization 52.3%, 68567 cells, 9109.1 um2, SLVT 0.0%
+
+Its steps took 110 s (synthesis), 323 and 230 s (placement), 369 s (tree),
+2,397 s (global route), 1,774 s (detailed route), 2,539 s (ECO), 248 s
+(finish) and 229 s for the views, one corner a session. Its whole
+sign-off at commit 43eaf59 (``signoff run signoff/merge_lane.toml -j 4``,
+3,268 s):
+
+.. code-block:: text
+
+   figures: bench_fill_beats=34208 bench_ctu_cycles=67375 bench_bottom_ctu_cycles=63634 synth_cells=49600
+            die_area_um2=29673 cell_area_um2=8979.5 power_mw=32.391 setup_slack_ns=0.002755 hold_slack_ns=0.006904
+   SIGNOFF PASS merge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+T20 is the top of commit 43eaf59, built by ``make top-gds`` from
+synthesis with L15's views (8 threads, make's defaults). Its ECO was
+started twice: the first start was stopped with its session three
+minutes in, and the second ran whole from ``5_2_route.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Result
+   * - 1_synth to 3_scan
+     - 562
+     - 54,565 synthesized cells
+   * - 4_gpl, 4_place
+     - 1,400, 721
+     - +0.9 ps setup after placement repair, 71.0% utilization, 83,128
+       cells
+   * - 4_cts_tree, 4_cts
+     - 506, 2,376
+     - -52.9 ps func slow setup (189 failing), -80.6 ps func fast hold
+       (136 failing)
+   * - 5_1_grt
+     - 2,656
+     - no overflow; -83.8 ps func slow setup before repair, -60.3 ps after
+       it (410 failing), -68.4 ps func fast hold
+   * - 5_2_route
+     - 1,875
+     - 0 router markers; extracted, -63.6 ps slow setup (264 failing),
+       -78.1 ps fast hold (127 failing)
+   * - 5_3_eco
+     - 4,627
+     - 17 clock leaf splits on 12 nets, setup repair to 0.0 ps on the
+       nets' estimates, 145 hold buffers; 3,216 nets changed and 69,402
+       kept, 0 router markers
+   * - 6_final, 6_gds
+     - 826, 44
+     - as below
+
+The finish reads, on the extracted wires with each corner's SPEF:
+
+.. code-block:: text
+
+   report: 6_final slow setup WNS -36.0 ps TNS -461.7 ps, 46 failing
+   report: 6_final slow hold WNS -20.6 ps TNS -506.2 ps, 52 failing
+   report: 6_final fast setup WNS 153.9 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast hold WNS -46.7 ps TNS -4118.2 ps, 136 failing
+   report: 6_final utilization 71.3%, 89676 cells, 10552.9 um2, SLVT 0.0%
+
+Against T19, setup is 5.4 ps worse and fast hold 16.1 ps better at the
+finish; the misses are the same two kinds as T19's.
+
+The project checks that do not read the top's sign-off report pass on L15
+and T20: four-state (843 checks), history loop (9 cycles), history write
+(11 of 16), multicycle (477 list and 940 winner captures), scan shift of
+L15 (5 chains, longest 2,601 flops) and of T20 (29 chains, longest 2,634
+flops), lane and top target checks, bump sources, pin orders (both
+unchanged) and SLVT share (7 of 71,661 cells in T20). The views of both
+levels were written, one corner a session, and doc/budgets.rst was
+generated from them (clk_core insertion 774.2 ps at SS, 601.9 ps at TT,
+501.4 ps at FF).

@@ -8,7 +8,7 @@ each, 24 in all), and sends the least merge cost and the least skip cost to
 mode decision. The core clock comes from `core_pll`, another team's PLL,
 delivered here as a black box whose views this repository writes.
 
-![Routed merge_engine, T19, from the RTL before the PLL dividers' mend](runs/merge_engine/route.png)
+![Routed merge_engine, T20, from the current RTL](runs/merge_engine/route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (function, throughput,
 clocks, floorplan and budgets) with [doc/interface.rst](doc/interface.rst)
@@ -34,10 +34,11 @@ corner of the PLL's body. Each RTL fault has a bench test that fails on
 the RTL before the mend.
 
 The lane was built from the mended RTL as L14, which the last mend (in
-the top alone) does not touch. The top was built as T19 from the RTL
-before the last mend, with L14's views (runs/picture_tiles.rst); the top
-of main's RTL has no layout yet, and the T19 figures below are those of
-the earlier RTL.
+the top alone) does not touch, and again from an empty build/ as L15,
+with the same figures. The top was built as T19 from the RTL before the
+last mend, with L14's views, and as T20 from the current RTL with L15's
+views (runs/picture_tiles.rst). T20's whole sign-off had not ended when
+this was written; the T19 figures below are those of the earlier RTL.
 
 | Level | Verdict | Open items |
 | --- | --- | --- |
