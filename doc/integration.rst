@@ -622,17 +622,21 @@ signoff`` and ran the sign-off command at each level.
      - 17,078,100 cycles a frame against 17,500,000
 
 The current RTL was built again as the lane L15 and the top T20
-(runs/picture_tiles.rst). L15 signs off (SIGNOFF PASS, 29 checks), as
-L14 did before it. T20 reads -36.0 ps of slow setup and -46.7 ps of fast
-hold at its finish, on the candidate loop and the same north inputs; its
-whole sign-off had not ended when this was written.
+(runs/picture_tiles.rst). L15 signs off (SIGNOFF PASS, 29 checks), as L14
+did before it. T20's whole sign-off passes 25 checks, drc, lvs, power and
+ir among them; every clock item passes (port skew 46.0 ps at FF), and the
+clocks group failed only on the pending row that this pass made stale,
+since taken out. It reads -36.0 ps of func SS setup on the candidate loop
+and -27.6 ps of func FF hold (-33.4 ps in shift) on the same north inputs,
+with 3 pins over the slew limit; flat timing with L15 gives the same
+misses, and 623.8 ps of setup slack on the PLL's lock path.
 
-The misses of release 1.0 are listed in signoff/pending beside those of the current top and
-the figures of T17i, a routed top from an earlier placement with the same steps, whose
-timing is better (setup -25.6 ps, hold -34.0 ps func FF). The north input
-hold cannot be closed by hold buffers or by clocking the north port
-registers earlier, within setup at SS and the port skew bar; the record
-runs/top_north_clock.rst gives the figures.
+The misses of release 1.0 are listed in signoff/pending beside those of
+T20 and the figures of T17i, a routed top from an earlier placement with
+the same steps, whose setup is better (-25.6 ps; hold -34.0 ps func FF).
+The north input hold cannot be closed by hold buffers or by clocking the
+north port registers earlier, within setup at SS and the port skew bar;
+the record runs/top_north_clock.rst gives the figures.
 
 The SRAM model is typical-only, so paths through an SRAM carry a 10%
 derate, and the timing figures of the lane and of every level that contains

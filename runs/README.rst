@@ -972,7 +972,7 @@ is at the fast corner. DRC is the detailed router's marker count.
      - :doc:`picture_tiles`
    * - T20
      - merge_engine
-     - make's top of 43eaf59 (the dividers' mend) with L15's views (8 threads), through the ECO, finish, GDS and views
+     - make's top of 43eaf59 (the dividers' mend) with L15's views (8 threads), through the ECO, finish, GDS and views; whole sign-off: SIGNOFF FAIL, 25 checks pass, slack open (-36.0 ps setup, -27.6 ps fast hold), electrical open (3 slew pins), size and record open, clocks failed only on its stale pending row
      - +0.9 (placement); -52.9 (tree); -60.3 (global route); -63.6 (routed, extracted); -36.0 (finish)
      - -461.7 (finish)
      - -46.7 (fast, finish)

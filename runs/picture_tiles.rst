@@ -525,7 +525,8 @@ The finish reads, on the extracted wires with each corner's SPEF:
 Against T19, setup is 5.4 ps worse and fast hold 16.1 ps better at the
 finish; the misses are the same two kinds as T19's.
 
-The project checks that do not read the top's sign-off report pass on L15
+The project checks that do not read the top's sign-off report, flat timing
+aside, pass on L15
 and T20: four-state (843 checks), history loop (9 cycles), history write
 (11 of 16), multicycle (477 list and 940 winner captures), scan shift of
 L15 (5 chains, longest 2,601 flops) and of T20 (29 chains, longest 2,634
@@ -534,3 +535,80 @@ unchanged) and SLVT share (7 of 71,661 cells in T20). The views of both
 levels were written, one corner a session, and doc/budgets.rst was
 generated from them (clk_core insertion 774.2 ps at SS, 601.9 ps at TT,
 501.4 ps at FF).
+
+T20's whole sign-off (``signoff run signoff/merge_engine.toml -j 8``,
+7,538 s, started on its GDS beside the views and the project checks):
+
+.. code-block:: text
+
+   PASS  lock, design, equiv, structure, bench, coverage, placement, gatesim,
+         rtl, mutants, crossings, grid, parasitics, corners, macros, lvs, drc,
+         constrained, sdc, exceptions, power, ir, routing, levels, goals
+   OPEN  size         1 of 2 items passed (51,633 logic cells, bar 48,000)
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst u_candidate_loop.u_cost_select.u_winner_gate.u_icg/SE 0.3634 ns
+                (at most 0.32), output30417/A 0.3343 ns (at most 0.32)
+   OPEN  slack        36 of 42 items passed
+           fail setup/func/SS: -0.036048 ns, u_candidate_loop.u_neighbour_store.fetch_select[33]
+                to u_candidate_loop.u_merge_list.b1_same[3]; 62 of 23607 endpoints miss
+           fail hold/func/TT: -0.015196 ns, ref_fill_data[74] to fill_word[74]; 68 miss
+           fail hold/func/FF: -0.027621 ns, ref_req_ready to u_request_valid_port; 136 miss
+           fail hold/shift/SS: -0.00913 ns, ref_fill_data[74] to fill_word[74]; 19 miss
+           fail hold/shift/TT: -0.023137 ns, ref_fill_data[74] to fill_word[74]; 134 miss
+           fail hold/shift/FF: -0.033448 ns, ref_req_ready to u_request_valid_port; 136 miss
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row merge_engine:clocks: remove the row
+   OPEN  record       13 of 18 items passed
+   SIGNOFF FAIL merge_engine (not signed off): 25 passed; failed: clocks; open: size, slack, electrical, record
+
+Every clock item passes: port skew of ``clk_core`` 26.5 ps at SS, 32.2 ps
+at TT and 46.0 ps at FF against 47.6 ps, clock slew 45.3 ps at TT. The
+clocks row of signoff/pending, from release 1.0, is taken out. The static
+drop at the bumps is VDD 1.24%, VSS 1.17% and VDDA 0.41% on 211.2 mW;
+drc ran on 562 of the 2,808 windows. Func SS hold and output setup pass.
+
+Setup is 5.4 ps worse than T19's, on the same candidate loop paths. Fast
+hold is 24.7 ps better than T19's and 6.4 ps better than T17i's, on the
+same north inputs. The three slew pins were read in ``6_final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slew at SS
+     - Net
+   * - ``u_cost_select.u_winner_gate.u_icg/SE``
+     - 363.4 ps
+     - a branch of ``test_scan_enable``: one BUFx16f drives 48 scan flops
+       of the history and the temporal candidate, the clock gate and two
+       buffers
+   * - ``output30417/A``
+     - 334.3 ps
+     - a BUFx16f at y 199.5 um to the output buffer of a south port at
+       y 4.3 um, 195 um of wire with no repeater
+   * - ``wire30884/A``
+     - 325.3 ps
+     - a max-length BUFx24 at (211.1, 186.3) um to a BUFx16f at (62.0,
+       91.0) um, 244 um apart
+
+The ECO's slew repair works on estimates with 25% of margin and had left
+them; no ECO was run on these nets after the finish.
+
+Project checks that read the top's report, and flat timing:
+
+.. code-block:: text
+
+   flat timing: mode   corner    cells  setup WNS   setup TNS  fails  hold WNS   hold TNS  fails
+   flat timing: func   slow     456430      -36.0      -496.5     62       2.5        0.0      0
+   flat timing: func   fast     456430      137.5         0.0      0     -27.6    -1761.9    205
+   flat timing: shift  slow     456430      209.1         0.0      0       2.0        0.0      0
+   flat timing: shift  fast     456430      562.9         0.0      0     -27.0      -73.7      3
+   flat timing: FAIL, 3 faults
+   ir split: VDD: lane 0.221% + top 1.238% = 1.459% (at most 2%)
+   ir split: VSS: lane 0.203% + top 1.170% = 1.373% (at most 2%)
+   ir split: VDDA: top 0.414% = 0.414% (at most 2%)
+   frame time: parity swapped, 30 x (16 x 67,375 + 63,634) = 34,249,020 cycles over two frames, 17,124,510 a frame (17.125 M) against 17,500,000
+   frame time: PASS, 375,490 cycles a frame to spare
+
+Flat timing's PLL lock path has 623.8 ps of setup slack at the slow
+corner. Its misses are the top's own.

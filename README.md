@@ -23,40 +23,39 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Neither main nor release 1.0 is signed off.** After release 1.0 the RTL
-was mended for five faults shown at the ports, and the PLL abstract for a
-sixth (runs/picture_tiles.rst): lanes reused tiles of the previous
-picture, tile rows past 511 and CU positions past 4,095 samples wrapped,
-the PLL pins followed the control registers while both resets were low,
-the PLL's dividers changed in the same instant as its reset pin rose when
-both resets fell during a run, and the abstract left M4 to M6 open in a
-corner of the PLL's body. Each RTL fault has a bench test that fails on
-the RTL before the mend.
+**Neither main nor release 1.0 is signed off at the top; the lane is.**
+After release 1.0 the RTL was mended for five faults shown at the ports,
+and the PLL abstract for a sixth (runs/picture_tiles.rst): lanes reused
+tiles of the previous picture, tile rows past 511 and CU positions past
+4,095 samples wrapped, the PLL pins followed the control registers while
+both resets were low, the PLL's dividers changed in the same instant as
+its reset pin rose when both resets fell during a run, and the abstract
+left M4 to M6 open in a corner of the PLL's body. Each RTL fault has a
+bench test that fails on the RTL before the mend.
 
-The lane was built from the mended RTL as L14, which the last mend (in
-the top alone) does not touch, and again from an empty build/ as L15,
-with the same figures. The top was built as T19 from the RTL before the
-last mend, with L14's views, and as T20 from the current RTL with L15's
-views (runs/picture_tiles.rst). T20's whole sign-off had not ended when
-this was written; the T19 figures below are those of the earlier RTL.
+Main's RTL was laid out by make as the lane L15 and the top T20, with
+L15's views in the top, and each level's whole sign-off (`signoff run`)
+was run on them (runs/picture_tiles.rst, Both levels from the current
+RTL).
 
 | Level | Verdict | Open items |
 | --- | --- | --- |
-| `merge_lane` | L14 (main): SIGNOFF PASS, 29 checks | none |
-| `merge_engine` | main: no layout, so no verdict. T19 (the RTL before the dividers' mend): its whole sign-off (`signoff run signoff/merge_engine.toml`) did not end: its session stopped with drc, clocks, routing, power, ir and the other layout groups still running. Ended groups: 15 pass (lock, design, equiv, structure, bench, coverage, rtl, gatesim, mutants, grid, crossings, placement, parasitics, corners, lvs); slack open; electrical fails on 9 slew pins; size open | the layout of main's RTL and its sign-off; in T19: setup and hold (slack); the cell count, 51,633 logic cells against the size bar of 48,000 (size); the recorded figures (record); the groups that had not ended, as in the verdict |
-| Project checks | on T19 and L14, every check passes but flat timing; ir-split and frame-time need the top's finished sign-off report and were not run | flat timing, with the top's own misses; ir-split and frame-time not run |
+| `merge_lane` | L15: SIGNOFF PASS, 29 checks | none |
+| `merge_engine` | T20: SIGNOFF FAIL, 25 checks pass (drc on 562 windows, lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings, routing, power, ir among them); slack, electrical, size and record open; clocks fails only on a pending row that T20's pass made stale | setup and hold (slack); 3 slew pins (electrical); the cell count, 51,633 logic cells against the size bar of 48,000 (size); the recorded figures (record) |
+| Project checks | on T20 and L15 every check passes but flat timing | flat timing, with the top's own misses |
 
 Each open item of the top stands in [signoff/pending](signoff/pending)
-with its figure and cause. The top's figures beside those of release 1.0
-and of T17i, the best routed top before the mend:
+with its figure and cause; the stale clocks row is taken out. The top's
+figures beside those of release 1.0 and of T17i, the best routed top
+before the mends:
 
-| Item | T19 | Release 1.0 | T17i | Cause |
+| Item | T20 | Release 1.0 | T17i | Cause |
 | --- | --- | --- | --- | --- |
-| Setup, func SS | -30.6 ps (63 endpoints), worst `u_neighbour_store.fetch_select[15]` into `u_merge_list.eligible[4]`; output setup passes | -71.1 ps (105 endpoints) | -25.6 ps (35 endpoints) | one-cycle paths of the candidate loop; the ECO repairs them on placement estimates of the nets it changes, and their new route takes part of that back |
-| Hold, FF | -52.3 ps func, -57.1 ps shift (136 endpoints); at SS -17.9 ps func, -27.7 ps shift | -78.4 ps func, -83.3 ps shift (137 endpoints) | -34.0 ps func, -38.4 ps shift | the north inputs into their port registers (`ref_req_ready` into `u_request_valid_port`): the input delays count from a reference register whose clock shares the trunk without reconvergence credit, and no hold buffer or clock shift fits both setup at SS and the port skew bar (runs/top_north_clock.rst) |
-| Flat timing with the lane (`make flat-timing`) | func slow setup -30.6 ps (64), hold -17.9 ps slow and -52.3 ps fast; shift hold -21.5 and -51.1 ps | -71.1 ps setup, -78.4 ps fast hold | | the top's own misses above |
-| Port skew and clock slew (clocks) | not ended when this was written | port skew 88.2 ps at SS against 47.6 ps | passes, 45.7 ps at FF | |
-| Slew (electrical) | 9 pins over 320 ps, the worst `wire30838/A` at 339.5 ps (SS) | passes | 4 pins 1.4 ps over at FF | pins on nets that the top ECO routed again; not looked into |
+| Setup, func SS | -36.0 ps (62 endpoints), worst `u_neighbour_store.fetch_select[33]` into `u_merge_list.b1_same[3]`; output setup passes | -71.1 ps (105 endpoints) | -25.6 ps (35 endpoints) | one-cycle paths of the candidate loop; the ECO repairs them on placement estimates of the nets it changes, and their new route takes part of that back |
+| Hold, FF | -27.6 ps func, -33.4 ps shift (136 endpoints); at TT -15.2 ps func, -23.1 ps shift; -9.1 ps shift SS; func SS passes | -78.4 ps func, -83.3 ps shift (137 endpoints) | -34.0 ps func, -38.4 ps shift | the north inputs into their port registers (`ref_req_ready` into `u_request_valid_port`): the input delays count from a reference register whose clock shares the trunk without reconvergence credit, and no hold buffer or clock shift fits both setup at SS and the port skew bar (runs/top_north_clock.rst) |
+| Flat timing with the lane (`make flat-timing`) | func slow setup -36.0 ps (62), fast hold -27.6 ps func and -27.0 ps shift; slow hold passes | -71.1 ps setup, -78.4 ps fast hold | | the top's own misses above |
+| Port skew and clock slew (clocks) | pass: port skew 46.0 ps at FF, 32.2 ps at TT, 26.5 ps at SS against 47.6 ps; clock slew 45.3 ps at TT | port skew 88.2 ps at SS | pass, 45.7 ps at FF | |
+| Slew (electrical) | 3 pins over 320 ps, the worst the SE pin of the winner clock gate at 363.4 ps (SS), on a test_scan_enable branch with 48 scan flops behind one BUFx16f; two long wires of 195 and 244 um | passes | 4 pins 1.4 ps over at FF | nets that the ECO's slew repair left; no ECO was run on them |
 
 ## Release 1.0
 
@@ -118,8 +117,8 @@ scanned, since the kit has no scan flop with an asynchronous input
 
 Every figure below comes from the release run at e322021 (runs/release.rst)
 unless the row names another run. Figures marked main are those of the
-mended RTL and of its lane L14. T19 is the top built from the RTL before
-the PLL dividers' mend, with L14's views (runs/picture_tiles.rst).
+current RTL; L15 and T20 are its lane and top, built by make
+(runs/picture_tiles.rst).
 
 | Target | Limit | Release run | Other run |
 | --- | --- | --- | --- |
@@ -127,32 +126,32 @@ the PLL dividers' mend, with L14's views (runs/picture_tiles.rst).
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%; engine 90% (27 of 30) and 100% | main: engine 27 of 30; lane 27 of 30 with the resident case, whose run catches `interpolator.sv:266`, and the other three out of reach of legal input |
 | Coverage, lines and branches | 90% each | lane 99.65% and 99.02%; engine 99.75% and 99.30% | main: engine 99.75% and 99.19%, lane 99.65% and 98.79% |
 | CTU cycles, slowest full CTU | 68,600 | 67,171 on the bench's workload; the budget holds up to about 35,500 beats of distinct missed tiles a CTU, and content that needs more misses it (doc/plan.rst, CTU budget) | main: 67,375 on the workload; **Missed** at the ports on a B picture with `SCALE_L0` -14.6 and `SCALE_L1` 14.4: 72,491 cycles for CTU (1,14) with 38,944 beats, and 36.6 million cycles for two frames against 35 million |
-| Frame time, two frames with the row parity swapped | 17.5 million cycles a frame | 17,078,100 (the nine-row frame alone: 18,035,160) | |
+| Frame time, two frames with the row parity swapped | 17.5 million cycles a frame | 17,078,100 (the nine-row frame alone: 18,035,160) | main (T20's sign-off report): 17,124,510 (the nine-row frame alone: 18,079,020) |
 | History loop | 10 cycles | 9 | main: 9 |
 | History write pending at a CU start | counted | 11 of 16 CU starts | main: 11 of 16 |
 | Two-cycle paths of the functional SDC | launch registers stable in every capture | 339 list and 664 winner captures, no change | main: 477 list and 940 winner captures, no change |
-| Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures; L14 (main): +0.4 ps and +6.9 ps in the flow, +2.8 ps and +6.9 ps at sign-off, 0 router markers |
-| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | L14 (main): SIGNOFF PASS, 29 checks; 32.4 mW; again at 2b5ccf9 with the resident case: SIGNOFF PASS, 29 checks, mutants 90% |
-| Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L14: 145.584 x 203.818 um, 52.3% |
-| Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | **miss** on main after the tile drop and wider fields (runs/picture_tiles.rst): lane 50,059; engine's own 54,564, 51,633 of them logic; about 355,000 in all |
-| Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps; T19: -0.9 ps |
-| Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps; T19: -47.0 ps and -81.4 ps |
-| Top routed and extracted, before the ECO | 0 | -100.7 ps and -38.1 ps, 0 router markers | T17r: -56.2 ps and -33.1 ps at sign-off; T19: -63.3 ps and -69.3 ps, 0 router markers |
-| Top at sign-off, func SS setup and FF hold | 0 | -71.1 ps (105 endpoints) and -78.4 ps (137); shift FF hold -83.3 ps; output setup -5.5 ps | T17i: -25.6 ps and -34.0 ps, shift FF -38.4 ps; T19: -30.6 ps (63) and -52.3 ps (136), shift FF -57.1 ps; output setup passes |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | T17i: 4 pins 1.4 ps over at FF; T19: 9 pins over 320 ps, the worst 339.5 ps at SS |
-| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | fail: port skew 88.2 ps at SS, 60.1 ps at TT, 59.4 ps at FF; clock slew passes, 56.2 ps at TT | T17i: pass, 45.7 ps at FF, 44.9 ps at TT; T19: its clocks group had not ended when this was written |
-| Flat timing across both levels | 0 | func slow setup -71.1 ps (106 endpoints), hold -43.9 ps slow and -78.4 ps fast; shift hold -50.0 ps slow and -77.1 ps fast; the top's own misses || T19 with L14: func slow setup -30.6 ps (64), hold -17.9 ps slow and -52.3 ps fast; shift hold -21.5 ps slow and -51.1 ps fast |
-| PLL pins in flat timing | every pin listed | 15 pins; lock +612.2 ps setup at func slow, hold a false path; the rest untimed with their reasons (doc/integration.rst) || T19: 15 pins; lock +627.2 ps |
-| Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.24% (8.66 mV), VSS 1.28% (8.96 mV), VDDA 0.41% (2.90 mV at the PLL), on 211.4 mW with each lane at its own sign-off's 32.4 mW; estimates, since the SRAM power is assumed | |
-| Static IR drop, lane's share | 0.5% | VDD 0.30%, VSS 0.27% | L14: VDD 0.22%, VSS 0.20% |
-| Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.548%, VDDA 0.414% (`make ir-split`) | |
-| drc, lvs, equiv, rtl, gatesim, crossings, structure, placement, grid, macros, power, ir, corners, parasitics of the routed top | pass | pass; drc on 562 of 2,808 windows | |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s || T19: not ended when this was written; the 18 groups that had ended are in the status above |
-| Scan chain length | 3,000 flops | 2,580 in the lane, at most 2,589 in the top | 2,601 in L14, at most 2,634 in T19 |
-| Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops || passes, 5 chains of L14 and 29 of T19, longest 2,634 flops |
+| Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures; L14 and L15 (main): +0.4 ps and +6.9 ps in the flow, +2.8 ps and +6.9 ps at sign-off, 0 router markers |
+| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | L14: SIGNOFF PASS, 29 checks; 32.4 mW; again at 2b5ccf9 with the resident case: SIGNOFF PASS, 29 checks, mutants 90%; L15 (main): SIGNOFF PASS, 29 checks, 32.4 mW |
+| Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L14 and L15: 145.584 x 203.818 um, 52.3% |
+| Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | **miss** on main after the tile drop and wider fields (runs/picture_tiles.rst): lane 50,059; engine's own 54,565, 51,633 of them logic; about 355,000 in all |
+| Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps; T20: +0.9 ps |
+| Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps; T20: -52.9 ps and -80.6 ps |
+| Top routed and extracted, before the ECO | 0 | -100.7 ps and -38.1 ps, 0 router markers | T17r: -56.2 ps and -33.1 ps at sign-off; T20: -63.6 ps and -78.1 ps, 0 router markers |
+| Top at sign-off, func SS setup and FF hold | 0 | -71.1 ps (105 endpoints) and -78.4 ps (137); shift FF hold -83.3 ps; output setup -5.5 ps | T17i: -25.6 ps and -34.0 ps, shift FF -38.4 ps; T20: -36.0 ps (62) and -27.6 ps (136), shift FF -33.4 ps; output setup passes |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | T17i: 4 pins 1.4 ps over at FF; T20: 3 pins over 320 ps, the worst 363.4 ps at SS |
+| Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | fail: port skew 88.2 ps at SS, 60.1 ps at TT, 59.4 ps at FF; clock slew passes, 56.2 ps at TT | T17i: pass, 45.7 ps at FF, 44.9 ps at TT; T20: pass, 46.0 ps at FF, 45.3 ps at TT |
+| Flat timing across both levels | 0 | func slow setup -71.1 ps (106 endpoints), hold -43.9 ps slow and -78.4 ps fast; shift hold -50.0 ps slow and -77.1 ps fast; the top's own misses | T20 with L15: func slow setup -36.0 ps (62), hold passes slow and -27.6 ps fast; shift hold passes slow and -27.0 ps fast |
+| PLL pins in flat timing | every pin listed | 15 pins; lock +612.2 ps setup at func slow, hold a false path; the rest untimed with their reasons (doc/integration.rst) | T20: 15 pins; lock +623.8 ps |
+| Static IR drop, top's share, fed at the bumps | 1.5% | VDD 1.24% (8.66 mV), VSS 1.28% (8.96 mV), VDDA 0.41% (2.90 mV at the PLL), on 211.4 mW with each lane at its own sign-off's 32.4 mW; estimates, since the SRAM power is assumed | T20: VDD 1.24% (8.66 mV), VSS 1.17% (8.19 mV), VDDA 0.41% (2.90 mV), on 211.2 mW |
+| Static IR drop, lane's share | 0.5% | VDD 0.30%, VSS 0.27% | L14 and L15: VDD 0.22%, VSS 0.20% |
+| Static IR drop, lane and top together | 2% | VDD 1.537%, VSS 1.548%, VDDA 0.414% (`make ir-split`) | T20 with L15: VDD 1.459%, VSS 1.373%, VDDA 0.414% |
+| drc, lvs, equiv, rtl, gatesim, crossings, structure, placement, grid, macros, power, ir, corners, parasitics of the routed top | pass | pass; drc on 562 of 2,808 windows | T20: pass; drc on 562 of 2,808 windows |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s | T20: SIGNOFF FAIL, 25 checks pass; failed clocks (a stale pending row); open slack, electrical, size, record; 7,538 s at -j 8 |
+| Scan chain length | 3,000 flops | 2,580 in the lane, at most 2,589 in the top | 2,601 in L15, at most 2,634 in T20 |
+| Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops | passes, 5 chains of L15 and 29 of T20, longest 2,634 flops |
 | Four-state reset | passes | passes, 843 checks | main: passes, 843 checks |
-| SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) || L14 0%, T19 0.01% (9 of 72,258 cells) |
-| CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74; main: a clean clone of c954436 with an empty HOME passed in 3,296 s at CI_THREADS=6, beside a lane ECO and the top's build; the function parts grew with the series run (lane 2,086 s there); a clean clone of 2fc4372 passed in 3,190 s at CI_THREADS=6 beside the top's build |
+| SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) | L15 0%, T20 0.01% (7 of 71,661 cells) |
+| CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74; main: a clean clone of c954436 with an empty HOME passed in 3,296 s at CI_THREADS=6, beside a lane ECO and the top's build; the function parts grew with the series run (lane 2,086 s there); a clean clone of 2fc4372 passed in 3,190 s at CI_THREADS=6 beside the top's build; the CI run on landing 43eaf59 passed in 1,267 s |
 
 ## Building
 
