@@ -563,7 +563,9 @@ T20's whole sign-off (``signoff run signoff/merge_engine.toml -j 8``,
 
 Every clock item passes: port skew of ``clk_core`` 26.5 ps at SS, 32.2 ps
 at TT and 46.0 ps at FF against 47.6 ps, clock slew 45.3 ps at TT. The
-clocks row of signoff/pending, from release 1.0, is taken out. The static
+clocks row of signoff/pending, from release 1.0, is taken out; with it
+gone, ``signoff run --only clocks,electrical`` on T20 passes clocks, 16 of
+16 items (3,989 s), and keeps electrical open on the same 3 pins. The static
 drop at the bumps is VDD 1.24%, VSS 1.17% and VDDA 0.41% on 211.2 mW;
 drc ran on 562 of the 2,808 windows. Func SS hold and output setup pass.
 
