@@ -112,9 +112,14 @@ $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb flow/detail_route.tcl $(LANE_
 $(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/5_2_route.odb flow/eco_lane.tcl flow/eco_common.tcl flow/corners.tcl $(LANE_COMMON) $(LANE_FUNC_SDC)
 	$(call step,$(LANE_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_lane.tcl,5_3_eco)
 
+# Slew, load and fanout checked on the ECO's new route in both modes, and
+# mended where a pin comes within 10% of its limit
+$(LANE_DIR)/5_4_drv.odb: $(LANE_DIR)/5_3_eco.odb flow/eco_drv.tcl flow/eco_common.tcl flow/repair_top.tcl flow/corners.tcl $(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC)
+	$(call step,$(LANE_ENV) SHIFT_SDC_FILE=$(LANE_SHIFT_SDC) STAGE_IN=5_3_eco STAGE_OUT=5_4_drv THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_drv.tcl,5_4_drv)
+
 # The final step writes the database, its DEF, the netlist and the SPEF
-$(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_3_eco.odb flow/finish.tcl flow/corners.tcl $(LANE_COMMON) $(LANE_FUNC_SDC)
-	$(call step,$(LANE_ENV) FINAL_INPUT=5_3_eco $(OPENROAD) flow/finish.tcl,6_final)
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_4_drv.odb flow/finish.tcl flow/corners.tcl $(LANE_COMMON) $(LANE_FUNC_SDC)
+	$(call step,$(LANE_ENV) FINAL_INPUT=5_4_drv $(OPENROAD) flow/finish.tcl,6_final)
 
 $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef: $(LANE_DIR)/6_final.odb
 

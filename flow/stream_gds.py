@@ -40,6 +40,29 @@ def main():
     if top is None:
         sys.exit(f"gds: no cell {args.design} in {args.def_file}")
 
+    # Split joined wires back into one path per segment. KLayout joins a
+    # wire whose first or last segment is shorter than half its width, and
+    # the joined path loses the half-width extension at the inner point, so
+    # the end of the router's wire would be missing from the GDS.
+    split = 0
+    for index in layout.layer_indexes():
+        for shape in list(top.shapes(index).each()):
+            if not shape.is_path() or shape.path.num_points() < 3:
+                continue
+            path = shape.path
+            points = list(path.each_point())
+            last = len(points) - 2
+            segments = []
+            for number in range(last + 1):
+                begin = path.bgn_ext if number == 0 else path.width // 2
+                end = path.end_ext if number == last else path.width // 2
+                segments.append(pya.Path(points[number:number + 2], path.width, begin, end))
+            shape.path = segments[0]
+            for segment in segments[1:]:
+                top.shapes(index).insert(segment, shape.prop_id)
+            split += 1
+    print(f"gds: {split} joined wires split into their segments")
+
     # Empty every cell that the LEF gave, then load the cells' own layout.
     # KLayout names the LEF's vias VIA_*, and those stay.
     for cell in layout.each_cell():

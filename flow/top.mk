@@ -146,9 +146,14 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/detail_route.tcl $(TOP_COM
 # Timing ECO on the routed database (TOP_ECO = 0 leaves it out): setup and hold
 # repair timed on the extracted wires, and the changed nets routed again
 TOP_ECO ?= 1
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_2_route)
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_4_drv,5_2_route)
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/eco_top.tcl flow/eco_common.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_REPAIR_FILES)
 	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_top.tcl,5_3_eco)
+
+# Slew, load and fanout checked on the ECO's new route in both modes, and
+# mended where a pin comes within 10% of its limit
+$(TOP_DIR)/5_4_drv.odb: $(TOP_DIR)/5_3_eco.odb flow/eco_drv.tcl flow/eco_common.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_REPAIR_FILES)
+	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) STAGE_IN=5_3_eco STAGE_OUT=5_4_drv THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_drv.tcl,5_4_drv)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb flow/finish.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
 	$(call step,$(TOP_ENV) FINAL_INPUT=$(TOP_ROUTED) $(TOP_OPENROAD) flow/finish.tcl,6_final)

@@ -167,10 +167,10 @@ fresh checkout reuses what `build/` already holds.
 | --- | --- |
 | `make ci` | The test command, in parts side by side with their logs in `build/ci/logs/`: model checks, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the pending history write check, the lane flow through placement, the top's synthesis, floorplan with its port regions, power grid and scan swap on the placed lane's views, `signoff run --early` at both levels (the lane's placed database, the top's netlist), and the floorplan and scan target check |
 | `make lane-place`, `make lane-check` | Lane synthesis, floorplan, grid, scan swap, placement, and the floorplan and scan target check |
-| `make lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds` | Lane clock tree, global and detailed routing, an ECO on the routed lane (slew, load, setup and hold repaired on the extracted wires, every net routed again, flow/eco_lane.tcl), finish (antennas, fill, extraction) and GDS |
+| `make lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds` | Lane clock tree, global and detailed routing, an ECO on the routed lane (slew, load, setup and hold repaired on the extracted wires, every net routed again, flow/eco_lane.tcl), a check of slew, load and fanout on the ECO's new route in both modes with a repair of the nets over the limits, only those routed again (flow/eco_drv.tcl), finish (antennas, fill, extraction) and GDS |
 | `make lane-views`, `make lane-views-placed` | The lane's hand-off views (LEF, Liberty per corner, netlist, SPEF) from the routed lane, or LEF and Liberty of the placed lane for an early top |
 | `make top-place`, `make top-check` | Top synthesis through placement with the lanes as macros (the routed lane's views, or `TOP_LANE_VIEWS=build/merge_lane/views_placed` for an early top), and the top's floorplan and scan target check |
-| `make top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds` | Top clock trunk and local trees (balanced to the lanes' registers) with repair in both modes, global and detailed routing, finish and GDS with the lane's GDS inside; a timing ECO on the routed database (`flow/eco_top.tcl`, runs/top_eco.rst) goes before the finish unless `TOP_ECO=0` |
+| `make top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds` | Top clock trunk and local trees (balanced to the lanes' registers) with repair in both modes, global and detailed routing, finish and GDS with the lane's GDS inside; a timing ECO on the routed database (`flow/eco_top.tcl`, runs/top_eco.rst) and the check and repair of slew, load and fanout on its new route (`flow/eco_drv.tcl`) go before the finish unless `TOP_ECO=0` |
 | `make top-clock CLOCK_STAGE=4_cts` | The clock report of a built top stage: insertion spread, trunk arrivals and rule, and the worst paths between lanes and spine and at the ports |
 | `make views` | The hand-off views of both levels from their final databases in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
 | `make pin-orders`, `make budgets` | Regenerate doc/pins_merge_engine.rst, doc/pins_merge_lane.rst and doc/budgets.rst; `pin-orders-check` and `budgets-check` compare the committed tables |
