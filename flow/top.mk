@@ -15,6 +15,9 @@ TOP_LANE_LIB_TT ?= $(TOP_LANE_VIEWS)/merge_lane_tt.lib
 TOP_LANE_LIB_FF ?= $(TOP_LANE_VIEWS)/merge_lane_ff.lib
 TOP_VIEWS := views/core_pll.lef views/core_pll_ss.lib $(TOP_LANE_LEF) $(TOP_LANE_LIB_SS)
 
+# From the tree on, every step times the fast corner too
+TOP_FAST_VIEWS := views/core_pll_ff.lib $(TOP_LANE_LIB_FF)
+
 # Spine height (um, at least) and the placer's target density. At 100 um
 # and 0.45 the placed top has about 25 crossing nets per um of spine at its
 # peak, against 37 in T11q, whose global route overflowed there
@@ -125,7 +128,7 @@ top-gds: $(TOP_DIR)/6_final.gds
 
 # The clock trunk with its taps and the local trees, balanced to the
 # lanes' registers, then timing repair
-$(TOP_DIR)/4_cts_tree.odb: $(TOP_DIR)/4_place.odb flow/cts_top.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
+$(TOP_DIR)/4_cts_tree.odb: $(TOP_DIR)/4_place.odb flow/cts_top.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_FAST_VIEWS)
 	$(call step,$(TOP_ENV) $(TOP_OPENROAD) flow/cts_top.tcl,4_cts_tree)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts_tree.odb flow/cts_top_repair.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_REPAIR_FILES)
