@@ -48,6 +48,11 @@ proc drv_report {name} {
   return $over
 }
 
+# Write the database ahead of each extraction, which rewrites the wires in
+# it: on L16, extract_parasitics turned 3 router markers in a 13 by 15 um
+# box into 22,529
+write_db $out/$stage.odb
+
 # Both modes are read once the wires are annotated, as in the ECO: the
 # SDC again, so that the port budgets count from the registers' arrivals
 # on the extracted wires, then the shift SDC into its own mode
@@ -62,8 +67,7 @@ set over [drv_report ${stage}_in]
 # The ECO repairs slew and load before its setup and hold repair and its
 # new route, so the nets that either changes are checked here. Where this
 # repair changes a net, every signal net is routed again inside its
-# guides, as in the ECO: given the other nets' wires, the router reported
-# hundreds of thousands of violations in its first pass.
+# guides, as in the ECO, since the extraction has rewritten the wires.
 for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$pass > 1 && $over == 0} {
     break
@@ -77,10 +81,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     break
   }
   eco_route ${stage}_pass$pass $changed
+  write_db $out/$stage.odb
   drv_extract ${stage}_pass$pass
   set over [drv_report ${stage}_pass$pass]
 }
 report_modes $stage
 puts "report: $stage pins over the limits at the end: $over"
-
-write_db $out/$stage.odb
