@@ -118,10 +118,8 @@ $(LANE_DIR)/5_4_drv.odb: $(LANE_DIR)/5_3_eco.odb flow/eco_drv.tcl flow/eco_commo
 	$(call step,$(LANE_ENV) SHIFT_SDC_FILE=$(LANE_SHIFT_SDC) STAGE_IN=5_3_eco STAGE_OUT=5_4_drv THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_drv.tcl,5_4_drv)
 
 # The final step writes the database, its DEF, the netlist and the SPEF
-$(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_4_drv.odb flow/finish.tcl flow/corners.tcl $(LANE_COMMON) $(LANE_FUNC_SDC)
+$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef &: $(LANE_DIR)/5_4_drv.odb flow/finish.tcl flow/corners.tcl $(LANE_COMMON) $(LANE_FUNC_SDC)
 	$(call step,$(LANE_ENV) FINAL_INPUT=5_4_drv $(OPENROAD) flow/finish.tcl,6_final)
-
-$(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef: $(LANE_DIR)/6_final.odb
 
 LANE_STREAM := $(or $(PYTHON_EXE),$(PYTHON)) flow/stream_gds.py --design merge_lane \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

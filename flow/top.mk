@@ -158,10 +158,8 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/eco_top.tcl flow/eco_commo
 $(TOP_DIR)/5_4_drv.odb: $(TOP_DIR)/5_3_eco.odb flow/eco_drv.tcl flow/eco_common.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_REPAIR_FILES)
 	$(call step,$(TOP_ENV) $(TOP_REPAIR_ENV) STAGE_IN=5_3_eco STAGE_OUT=5_4_drv THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_drv.tcl,5_4_drv)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb flow/finish.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/$(TOP_ROUTED).odb flow/finish.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
 	$(call step,$(TOP_ENV) FINAL_INPUT=$(TOP_ROUTED) $(TOP_OPENROAD) flow/finish.tcl,6_final)
-
-$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
 # The lane's GDS goes in whole. The PLL is another team's and the SRAMs
 # are the kit's abstracts, so their cells stay empty.
