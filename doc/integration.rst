@@ -623,7 +623,9 @@ signoff`` and ran the sign-off command at each level.
 
 The current RTL was built again as the lane L15 and the top T20
 (runs/picture_tiles.rst). L15 signs off (SIGNOFF PASS, 29 checks), as L14
-did before it. T20's whole sign-off passes 25 checks, drc, lvs, power and
+did before it. The flow has since gained a check and repair of slew, load
+and fanout after the ECO; the lane built with it, L16, has L15's figures,
+and no top has been built with it yet (runs/eco_slew.rst). T20's whole sign-off passes 25 checks, drc, lvs, power and
 ir among them; every clock item passes (port skew 46.0 ps at FF), and the
 clocks group failed only on the pending row that this pass made stale,
 since taken out. It reads -36.0 ps of func SS setup on the candidate loop

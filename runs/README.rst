@@ -980,6 +980,26 @@ is at the fast corner. DRC is the detailed router's marker count.
      - 0
      - 89,676
      - :doc:`picture_tiles`
+   * - L16
+     - merge_lane
+     - make from an empty build/ with the slew stage ``5_4_drv`` (no pin over, nothing changed) and the GDS stream's split of joined wires; the first finish carried the extraction's rewritten wires and failed the sign-off's routing check, and was built again from its ECO database with the stage mended; whole sign-off: 22 groups passed and none failed by this record, rtl, gatesim, mutants, drc and ir still running
+     - +0.4 (flow)
+     - 0
+     - +6.9 (fast, flow)
+     - 0
+     - 0
+     - 68,567
+     - :doc:`eco_slew`
+   * - T21
+     - merge_engine
+     - make's top with L16's views (8 threads) and the slew stage; placed with T20's figures; not finished at this record
+     - +0.9 (placement)
+     - 0
+     - +15.7 (placement)
+     - not routed
+     - not routed
+     - 83,128
+     - :doc:`eco_slew`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.
