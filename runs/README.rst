@@ -992,7 +992,7 @@ is at the fast corner. DRC is the detailed router's marker count.
      - :doc:`eco_slew`
    * - T21
      - merge_engine
-     - make's top with L16's views (8 threads) and the slew stage; placed with T20's figures; not finished at this record
+     - make's top with L16's views (8 threads) and the slew stage; placement and tree with T20's figures (-52.9 ps func slow setup, -80.6 ps fast hold after the tree's repair); in global route at this record
      - +0.9 (placement)
      - 0
      - +15.7 (placement)
