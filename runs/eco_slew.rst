@@ -157,7 +157,7 @@ T21
 T21 is the top by ``make top-gds`` with L16's views, started from
 synthesis with the flow of commit 0b780a3 (8 threads, make's defaults).
 Its placement gives T20's figures again (+0.9 ps setup, 71.0%, 83,128
-cells). The stage ``make top-gds`` first stopped at ``4_cts_tree``,
+cells). ``make top-gds`` first stopped at ``4_cts_tree``,
 since the lane's fast Liberty was not among the tree's prerequisites and
 had not been built; it now is (commit 718ab54). Its tree and repair
 (``4_cts``, 796 and 3,530 s) give T20's figures again, and at this
@@ -168,5 +168,6 @@ record it was in global route:
    report: 4_cts func slow setup WNS -52.9 ps TNS -2379.4 ps, 189 failing
    report: 4_cts func fast hold WNS -80.6 ps TNS -3070.4 ps, 136 failing
    report: 4_cts utilization 71.3%, 89179 cells, 10490.3 um2, SLVT 0.0%
- The ECO, the new stage, the finish and the top's whole
-sign-off are still to run, so T20 remains the last finished top.
+
+The ECO, the new stage, the finish and the top's whole sign-off are still
+to run, so T20 remains the last finished top.
