@@ -117,6 +117,12 @@ gives them, each at its minimum length:
      - Core and ring ports low while held. After ``rst_core_out_n`` rises,
        no control output unknown for 256 core cycles, and ``RING_STATUS``,
        ``ENGINE_STATUS`` and each lane's ``LANE_STATUS`` read back defined
+   * - First record
+     - none: after the power-up, one CTU header (CTU (0, 0)) offered on
+       ``mc_mv_valid``
+     - The header taken within 64 core cycles, then no control output
+       unknown for 64 core cycles, so that a register behind the west port
+       that the reset left unknown shows on ``mc_mv_ready``
    * - Core reset
      - ``rst_core_n`` low for 10 ns
      - Core ports low while held and until ``rst_core_out_n`` rises, then
@@ -135,7 +141,13 @@ outputs are tied low, so their check has meaning only on a netlist.
 ``--drop-reset FILE:REGISTER`` simulates a copy of one RTL file in which the
 reset assignment of one register is replaced by an empty statement, and the
 script must then fail (for example
-``--drop-reset rtl/top/merge_engine.sv:fill_kept``).
+``--drop-reset rtl/top/merge_engine.sv:fill_kept``, or
+``--drop-reset rtl/top/motion_input.sv:header_valid``, which only the first
+record step shows).
+
+Beyond the register reads and the one header, the testbench offers nothing
+on the ports: a register that the resets leave unknown and that only source
+beats, fill beats or later motion records reach is not seen here.
 
 A run that has not finished after ``--timeout`` seconds (300 by default,
 against about 10 for a pass) is stopped and fails. Icarus 13.0 once looped

@@ -1000,6 +1000,16 @@ is at the fast corner. DRC is the detailed router's marker count.
      - not routed
      - 83,128
      - :doc:`eco_slew`
+   * - M7
+     - merge_engine, merge_lane
+     - bench: a core reset while the second CTU's header is held, at the end of the resets run, and the four-state step with one header after the power-up, on main and on a copy without the reset of ``header_valid`` (both fail there; both pass on main); function groups at both levels pass, mutants 27 of 30 at each
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench_mutants`
 
 Hold at placement is on port inputs with a zero minimum delay, before the
 clock tree and hold repair.

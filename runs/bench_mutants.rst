@@ -186,3 +186,91 @@ of 20 in control. The one-hot assignment's lanes-below count
   the horizontal stage never lets the vertical one find the queue empty.
 
 The engine bench ran 36.9 s and the lane's 36.5 s.
+
+Header register under a core reset (M7)
+---------------------------------------
+
+A fault that drops the reset of ``header_valid`` in ``motion_input.sv``
+(line 174, ``header_valid <= 1'b0;`` made an empty statement) passed every
+bench run, the four-state reset simulation and the sign-off's mutant draw.
+The register holds the next CTU's header while the sequencer walks the CTU
+before it. At the ports the fault shows in two ways: a core reset that comes
+while a header is held leaves it held, so the first CTU after the reset
+takes the held header's position; and after the power-up reset the register
+keeps whatever value it came up with, so a 1 would give the sequencer a CTU
+that nobody sent (a reading of the RTL; the four-state step below shows the
+register unknown after the power-up reset). No run reached either. The resets
+run uses the one-CTU case ``small``, whose header the sequencer takes at
+once, so no header was held at any of its resets; the Verilator bench
+starts every register at 0; and the four-state simulation offered no record
+after its resets, so the unknown register stayed inside ``motion_input``.
+
+Two tests were added, each run on the RTL of main and on a copy with the
+fault:
+
+- The resets run (``test=resets``) ends with a step on the two-CTU case
+  ``history`` (CTUs (0, 0) and (0, 1)). After a core reset and a restart,
+  the bench waits until the west port has taken the second CTU's header,
+  resets the core 8 cycles later, and runs the whole case again from the
+  start, with every result compared and the end-of-case reads. The step
+  fails if the case has one CTU, if the second header is not taken within
+  20,000 cycles, or if all results of the first CTU are out before the
+  reset; each of these was seen failing in a copy of the bench made to
+  break it (case ``small``; traffic stopped; a wait of 200,000 cycles).
+- The four-state reset simulation has a step after the power-up: one CTU
+  header offered on ``mc_mv_valid``, which must be taken within 64 core
+  cycles, then 64 core cycles with no control output unknown
+  (doc/checks.rst). Its own failure, a header not taken, was seen in a copy
+  of the testbench whose wait never matches the ready (1 of 908 checks
+  failed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - RTL of main
+     - With the fault
+   * - ``test=resets``
+     - passes; at the reset, records 29 of 54 taken and 2 of 16 results out;
+       115 us simulated, against 93 us before the step
+     - fails: result 0 received as CTU (0, 1) CU 0 size 32, expected CTU
+       (0, 0) CU 1 size 16; then requests for tiles outside the case's
+       table, no progress for 20,000 cycles, and 4 of 16 results
+   * - four-state
+     - passes, 908 checks
+     - fails: 64 of 908 checks, ``mc_mv_ready`` unknown from 3,046.3 ns in
+       the first record step. Without the step the same copy passed its 843
+       checks
+
+The documented bad input of the four-state check,
+``--drop-reset rtl/top/merge_engine.sv:fill_kept``, still fails (2 of 908
+checks).
+
+Run M7 is ``signoff run --only lock,design,bench,coverage,mutants`` at
+each level with the new step (engine at -j 8, lane at -j 6, side by side on
+this machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Coverage, lines and branches
+     - Mutants
+   * - ``merge_engine``
+     - 17 of 17; the runs took 70 s, the resets run 12.6 s of it
+     - 99.75% and 99.19%
+     - 27 of 30, 20 of 20 in control; the survivors of the earlier runs
+       (``vertical_window.sv:48``, ``lane_control.sv:81``,
+       ``result_output.sv:67``)
+   * - ``merge_lane``
+     - 16 of 16; the runs took 51 s, the resets run 10.1 s of it
+     - 99.65% and 98.79%
+     - 27 of 30, 20 of 20 in control; ``interpolator.sv:101``,
+       ``tile_cache.sv:251`` and ``:220`` survive, as before
+
+On the same machine the engine's runs took 68 s before the step, in a
+bench-only run. The two-cycle path check (``scripts/multicycle_paths.py``,
+every bench run under its assertion bench) passes with 496 list and 976
+winner captures and no change, against 477 and 940 before the step. The new step has not run at gate level: no netlist was
+built with it, so ``gatesim`` has not seen it.

@@ -234,6 +234,31 @@ module four_state_tb;
     end
   endtask
 
+  // Offer one CTU header on the west port after the power-up reset. The
+  // registers that take it started unknown, so one that the reset left
+  // unknown can show on the ready that follows.
+  task automatic offer_header();
+    integer waited;
+    @(negedge clk_core_out);
+    mc_mv_data = 96'h0;
+    mc_mv_valid = 1'b1;
+    waited = 0;
+    while (mc_mv_ready !== 1'b1 && waited < 64) begin
+      @(negedge clk_core_out);
+      waited++;
+    end
+    @(negedge clk_core_out);
+    mc_mv_valid = 1'b0;
+    checks++;
+    if (waited >= 64) begin
+      failures++;
+      $display("four state: FAIL %s: the CTU header was not taken in 64 core cycles", phase);
+    end
+    else begin
+      $display("four state: %s: CTU header (0, 0) taken on the west port", phase);
+    end
+  endtask
+
   logic [15:0] value;
 
   initial begin
@@ -272,6 +297,9 @@ module four_state_tb;
     for (integer node = 1; node <= 6; node++)
       read_register(node, 'h00, $sformatf("LANE_STATUS of node %0d", node), value);
     watch_core(16);
+    phase = "first record";
+    offer_header();
+    watch_core(64);
 
     // Core reset alone, at its minimum, off the clock edges
     phase = "core reset";

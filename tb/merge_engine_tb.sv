@@ -270,6 +270,18 @@ module merge_engine_tb;
   always @(posedge clk_core_out)
     cycle <= cycle + 1;
 
+  // CTU headers taken on the west port since the core domain last left reset
+  int headers_taken;
+
+  initial
+    headers_taken = 0;
+
+  always @(posedge clk_core_out or negedge rst_core_out_n)
+    if (!rst_core_out_n)
+      headers_taken <= 0;
+    else if (mc_mv_valid && mc_mv_ready && mc_mv_data[95:93] == 3'd0)
+      headers_taken <= headers_taken + 1;
+
   // Serve the second picture's tiles once every result of the first has been taken
   assign second_picture = picture_results > 0 && u_check.received % result_count >= picture_results;
 
@@ -2013,6 +2025,50 @@ module merge_engine_tb;
       fail("no fill beat with an old epoch was sent after a core reset");
     check_turnaround();
     end_checks();
+
+    // A core reset empties every store, the header register among them, so the first CTU after it is the
+    // first header offered after it. Reset while the engine holds the second CTU's header behind the first
+    // CTU's CUs, in a case whose two CTUs lie at different positions, and run the case again from the start.
+    stop_traffic();
+    case_name = "history";
+    load_case();
+    passes = 1;
+    core_reset_pulse(10.0, 1'b0);
+    restart_case(1'b0);
+    header_held_reset();
+    restart_case(1'b0);
+    wait_results(u_check.total);
+    end_checks();
+  endtask
+
+  // Core reset once the west port has taken the second CTU's header and the first CTU still has CUs to score
+  task automatic header_held_reset();
+    int first_results;
+    longint taken;
+    first_results = 0;
+    while (first_results < results_per_pass && u_check.expected[first_results][15:0] == u_check.expected[0][15:0])
+      first_results++;
+    if (first_results == results_per_pass) begin
+      fail($sformatf("case %s has one CTU, and a second header is needed", case_name));
+      return;
+    end
+    taken = cycle;
+    while (headers_taken < 2) begin
+      @(posedge clk_core_out);
+      if (cycle - taken > stall_cycles) begin
+        fail($sformatf("second CTU header not taken in %0d cycles: %s", stall_cycles, traffic_state()));
+        return;
+      end
+    end
+    wait_cycles(8);
+    note($sformatf("resets: core reset with the second CTU's header taken, case %s, %s", case_name, traffic_state()));
+    if (u_check.received >= first_results) begin
+      fail($sformatf("all %0d results of the first CTU were out before the reset: %s",
+                     first_results, traffic_state()));
+      return;
+    end
+    stop_traffic();
+    core_reset_pulse(10.0, 1'b1);
   endtask
 
   // Short cases one after another, each from a power-up

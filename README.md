@@ -103,6 +103,7 @@ Known weaknesses, besides the open items:
 - The CTU budget misses on content whose CTUs need more than about 35,500 beats of distinct missed tiles, such as temporal candidates far from the spatial ones (doc/plan.rst, CTU budget).
 - Three of the lane's mutants on main survive because no input that the interface allows reaches them (`interpolator.sv:101`, `tile_cache.sv:251` and `:220`; runs/picture_tiles.rst gives each reason). They have no test.
 - The first CU after each CTU header of column 0 waits until every tile request has been filled. Only the bench's workload measures the effect on throughput (67,375 cycles a CTU on main).
+- The four-state reset simulation offers one CTU header on the west port after the power-up and nothing else on the ports besides register reads, so a register that the resets leave unknown and that only source beats, fill beats or later records reach is not seen (doc/checks.rst). The Verilator bench, and with it the mutant runs, starts every register at 0.
 - The lane ECO routes every net again, clock leaves included, so a leaf's clock slew can come out higher than before the ECO.
 - Where the stage `5_4_drv` changes a net, it routes every signal net again, which takes about as long as the first detailed route.
 - `make signoff` takes longer than one working session (about 6 hours of steps for the top and 3 for its sign-off). The release run was resumed four times, and the top's sign-off was started three times: the machine's memory stopped the first and its disk the second (runs/release.rst).
@@ -128,14 +129,14 @@ current RTL; L15 and T20 are its lane and top, built by make
 
 | Target | Limit | Release run | Other run |
 | --- | --- | --- | --- |
-| Bench on the RTL | every run passes | all pass at both levels (16 and 14 items); the top's runs took 50.2 s, over the 40 s past which the tool notes that gatesim and mutants slow down | main (runs/picture_tiles.rst): 17 and 16 items pass, with the picture, reach, wide and tall cases, the PLL pin test and, in the lane's bench, the resident case; the top's runs took 42 s |
-| Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%; engine 90% (27 of 30) and 100% | main: engine 27 of 30; lane 27 of 30 with the resident case, whose run catches `interpolator.sv:266`, and the other three out of reach of legal input |
+| Bench on the RTL | every run passes | all pass at both levels (16 and 14 items); the top's runs took 50.2 s, over the 40 s past which the tool notes that gatesim and mutants slow down | main (runs/picture_tiles.rst): 17 and 16 items pass, with the picture, reach, wide and tall cases, the PLL pin test and, in the lane's bench, the resident case; the top's runs took 42 s. Main with a core reset while a CTU header is held, at the end of the resets run (runs/bench_mutants.rst, M7): 17 and 16 items pass; the runs took 70 s and 51 s on a slower machine (68 s for the top's before the step); not yet run at gate level |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%; engine 90% (27 of 30) and 100% | main: engine 27 of 30 (M7 also); lane 27 of 30 with the resident case, whose run catches `interpolator.sv:266`, and the other three out of reach of legal input |
 | Coverage, lines and branches | 90% each | lane 99.65% and 99.02%; engine 99.75% and 99.30% | main: engine 99.75% and 99.19%, lane 99.65% and 98.79% |
 | CTU cycles, slowest full CTU | 68,600 | 67,171 on the bench's workload; the budget holds up to about 35,500 beats of distinct missed tiles a CTU, and content that needs more misses it (doc/plan.rst, CTU budget) | main: 67,375 on the workload; **Missed** at the ports on a B picture with `SCALE_L0` -14.6 and `SCALE_L1` 14.4: 72,491 cycles for CTU (1,14) with 38,944 beats, and 36.6 million cycles for two frames against 35 million |
 | Frame time, two frames with the row parity swapped | 17.5 million cycles a frame | 17,078,100 (the nine-row frame alone: 18,035,160) | main (T20's sign-off report): 17,124,510 (the nine-row frame alone: 18,079,020) |
 | History loop | 10 cycles | 9 | main: 9 |
 | History write pending at a CU start | counted | 11 of 16 CU starts | main: 11 of 16 |
-| Two-cycle paths of the functional SDC | launch registers stable in every capture | 339 list and 664 winner captures, no change | main: 477 list and 940 winner captures, no change |
+| Two-cycle paths of the functional SDC | launch registers stable in every capture | 339 list and 664 winner captures, no change | main: 477 list and 940 winner captures, no change; with the resets run's new step (M7): 496 and 976, no change |
 | Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures; L14 and L15 (main): +0.4 ps and +6.9 ps in the flow, +2.8 ps and +6.9 ps at sign-off, 0 router markers; L16 (main's flow): +0.4 ps and +6.9 ps in the flow, 0 router markers |
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | L14: SIGNOFF PASS, 29 checks; 32.4 mW; again at 2b5ccf9 with the resident case: SIGNOFF PASS, 29 checks, mutants 90%; L15 (main): SIGNOFF PASS, 29 checks, 32.4 mW; L16 (main's flow): no verdict at this record: its whole sign-off had passed 22 groups (lvs, routing, equiv, slack, electrical and clocks among them) and failed none, with rtl, gatesim, mutants, drc and ir still running |
 | Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L14 and L15: 145.584 x 203.818 um, 52.3% |
@@ -155,7 +156,7 @@ current RTL; L15 and T20 are its lane and top, built by make
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed clocks, electrical (a stale pending row), record; open slack; 10,263 s | T20: SIGNOFF FAIL, 25 checks pass; failed clocks (a stale pending row); open slack, electrical, size, record; 7,538 s at -j 8 |
 | Scan chain length | 3,000 flops | 2,580 in the lane, at most 2,589 in the top | 2,601 in L15, at most 2,634 in T20 |
 | Scan shift, every chain | passes | passes: 5 chains of the lane, 29 of the top (with six lanes), longest 2,589 flops | passes, 5 chains of L15 and 29 of T20, longest 2,634 flops |
-| Four-state reset | passes | passes, 843 checks | main: passes, 843 checks |
+| Four-state reset | passes | passes, 843 checks | main: passes, 843 checks; with one CTU header offered after the power-up (runs/bench_mutants.rst, M7): passes, 908 checks |
 | SLVT share | at most 35% of cells | lane 0%, engine 0.01% (4 of 71,055 cells) | L15 0%, T20 0.01% (7 of 71,661 cells) |
 | CI | 20 minutes, every check | 1,650 s, the CI run of `.ci/run` on landing e322021; 1,542 s in a clean clone of 3289a9b with an empty HOME, where the chain lane placement, lane views, top synthesis and top scan (1,542 s) is the longest | 1,165 s on landing 8ea9c74; main: a clean clone of c954436 with an empty HOME passed in 3,296 s at CI_THREADS=6, beside a lane ECO and the top's build; the function parts grew with the series run (lane 2,086 s there); a clean clone of 2fc4372 passed in 3,190 s at CI_THREADS=6 beside the top's build; the CI run on landing 43eaf59 passed in 1,267 s |
 
