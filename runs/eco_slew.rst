@@ -171,3 +171,52 @@ record it was in global route:
 
 The ECO, the new stage, the finish and the top's whole sign-off are still
 to run, so T20 remains the last finished top.
+
+L17
+---
+
+L17 is the lane built again by ``make lane-gds lane-views`` from an empty
+build/ with the flow of commit 54934e4 (no flow file has changed since
+L16), on a machine whose steps ran about a fifth faster. Its steps took
+138 s (synthesis), 279 and 207 s (placement), 369 s (tree), 2,151 s
+(global route), 2,396 s (detailed route), 2,918 s (ECO), 308 s
+(``5_4_drv``) and 242 s (finish). It gives L16's figures again, and the
+new stage again found nothing to mend:
+
+.. code-block:: text
+
+   report: 5_4_drv_in pins over the slew, capacitance and fanout limits: 0
+   eco: 0 cells new, resized or moved, 0 nets changed
+   report: 5_4_drv pins over the limits at the end: 0
+   report: 6_final slow setup WNS 0.4 ps TNS 0.0 ps, 0 failing
+   report: 6_final fast hold WNS 6.9 ps TNS 0.0 ps, 0 failing
+   report: 6_final utilization 52.3%, 68567 cells, 9109.1 um2, SLVT 0.0%
+
+Its timing views were written one corner a session; their steps print:
+
+.. code-block:: text
+
+   views: ss setup WNS 12.3 ps, hold WNS 13.9 ps
+   views: tt setup WNS 131.8 ps, hold WNS 10.7 ps
+   views: ff setup WNS 193.6 ps, hold WNS 7.2 ps
+
+Its whole sign-off (``signoff run signoff/merge_lane.toml -j 8``, 1,790 s,
+beside the top's placement) passed:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=8979.5 wire_length_um=3.3327e+05 power_mw=32.391
+            setup_slack_ns=0.002755 hold_slack_ns=0.006904 ...
+   SIGNOFF PASS merge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The bench, gatesim and mutant groups ran the bench of commit 54934e4
+(bench 16 of 16, gatesim 24 of 24, mutants with the same three survivors
+as L15).
+
+T22
+---
+
+T22 is the top by ``make top-gds`` with L17's views, started from
+synthesis. At this record it was in placement (synthesis 180 s, grid
+311 s); its tree, route, ECO, ``5_4_drv``, finish and whole sign-off have
+not run, so T20 remains the last finished top.

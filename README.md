@@ -39,13 +39,14 @@ Main's RTL was laid out by make as the lane L15 and the top T20 (commit
 the current RTL). The flow has since gained a stage, `5_4_drv`, that
 checks and repairs slew, load and fanout on the ECO's route at both
 levels, and its GDS stream keeps the ends of joined wires
-(runs/eco_slew.rst). The lane built with that flow, L16, gives L15's
-figures. T20 is the last finished top; no top has been built with the new
-stage yet.
+(runs/eco_slew.rst). The lane built with that flow, L17 (make from an
+empty build/ at commit 54934e4), gives L15's figures and SIGNOFF PASS.
+T20 is the last finished top; no top has been built with the new stage
+yet.
 
 | Level | Verdict | Open items |
 | --- | --- | --- |
-| `merge_lane` | L16, the current flow: no verdict at this record: its whole sign-off had passed 22 groups (lvs, routing, equiv, slack, electrical and clocks among them) and failed none, with rtl, gatesim, mutants, drc and ir still running; L15: SIGNOFF PASS, 29 checks | none |
+| `merge_lane` | L17, the current flow: SIGNOFF PASS, 29 checks (1,790 s at -j 8); L15, whose views T20 carries: SIGNOFF PASS, 29 checks | none |
 | `merge_engine` | T20, commit 43eaf59, before the stage `5_4_drv`: SIGNOFF FAIL, 25 checks pass (drc on 562 windows, lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings, routing, power, ir among them); slack, electrical, size and record open; clocks fails only on a pending row that T20's pass made stale | setup and hold (slack); 3 slew pins (electrical); the cell count, 51,633 logic cells against the size bar of 48,000 (size); the recorded figures (record) |
 | Project checks | on T20 and L15 every check passes but flat timing | flat timing, with the top's own misses |
 
@@ -137,15 +138,15 @@ current RTL; L15 and T20 are its lane and top, built by make
 | History loop | 10 cycles | 9 | main: 9 |
 | History write pending at a CU start | counted | 11 of 16 CU starts | main: 11 of 16 |
 | Two-cycle paths of the functional SDC | launch registers stable in every capture | 339 list and 664 winner captures, no change | main: 477 list and 940 winner captures, no change; with the resets run's new step (M7): 496 and 976, no change |
-| Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures; L14 and L15 (main): +0.4 ps and +6.9 ps in the flow, +2.8 ps and +6.9 ps at sign-off, 0 router markers; L16 (main's flow): +0.4 ps and +6.9 ps in the flow, 0 router markers |
-| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | L14: SIGNOFF PASS, 29 checks; 32.4 mW; again at 2b5ccf9 with the resident case: SIGNOFF PASS, 29 checks, mutants 90%; L15 (main): SIGNOFF PASS, 29 checks, 32.4 mW; L16 (main's flow): no verdict at this record: its whole sign-off had passed 22 groups (lvs, routing, equiv, slack, electrical and clocks among them) and failed none, with rtl, gatesim, mutants, drc and ir still running |
+| Lane routed and extracted, slow setup and fast hold | 0 | +7.1 ps and +7.8 ps, 0 router markers | L11, the same figures; L14 and L15 (main): +0.4 ps and +6.9 ps in the flow, +2.8 ps and +6.9 ps at sign-off, 0 router markers; L16 and L17 (main's flow): +0.4 ps and +6.9 ps in the flow, 0 router markers; L17 +2.8 ps and +6.9 ps at sign-off |
+| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release`; 32.4 mW | L14: SIGNOFF PASS, 29 checks; 32.4 mW; again at 2b5ccf9 with the resident case: SIGNOFF PASS, 29 checks, mutants 90%; L15 (main): SIGNOFF PASS, 29 checks, 32.4 mW; L16 (main's flow): no verdict on record; L17 (main's flow, commit 54934e4): SIGNOFF PASS, 29 checks, 32.4 mW |
 | Lane outline, utilization | aspect 1.4, 52%, at most 29,700 um2 | 145.584 x 203.818 um (29,673 um2), 52.5% | L14 and L15: 145.584 x 203.818 um, 52.3% |
 | Cells, synthesized | the requirements' estimates: lane about 26,000, engine's own about 16,000, about 172,000 in all as placed (limits of twice the estimates, held by the size check at 1.5 times: 78,000 and 48,000) | **miss**: lane 49,038 (1.9 times its estimate, within its bar); engine's own 53,133, 50,394 of them logic (3.3 times its estimate, over its bar of 48,000); about 347,000 synthesized cells in all (twice the estimate) | **miss** on main after the tile drop and wider fields (runs/picture_tiles.rst): lane 50,059; engine's own 54,565, 51,633 of them logic; about 355,000 in all |
 | Top placed setup WNS | -48 ps at placement | +0.2 ps | T16: +0.4 ps; T20: +0.9 ps |
 | Top after its tree and repair, slow setup and fast hold | 0 | -85.3 ps and -62.0 ps | T17: -50.1 ps and -55.5 ps; T20: -52.9 ps and -80.6 ps |
 | Top routed and extracted, before the ECO | 0 | -100.7 ps and -38.1 ps, 0 router markers | T17r: -56.2 ps and -33.1 ps at sign-off; T20: -63.6 ps and -78.1 ps, 0 router markers |
 | Top at sign-off, func SS setup and FF hold | 0 | -71.1 ps (105 endpoints) and -78.4 ps (137); shift FF hold -83.3 ps; output setup -5.5 ps | T17i: -25.6 ps and -34.0 ps, shift FF -38.4 ps; T20: -36.0 ps (62) and -27.6 ps (136), shift FF -33.4 ps; output setup passes |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | T17i: 4 pins 1.4 ps over at FF; T20: 3 pins over 320 ps, the worst 363.4 ps at SS; L16: none over, in the flow's check after the ECO and at sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | T17i: 4 pins 1.4 ps over at FF; T20: 3 pins over 320 ps, the worst 363.4 ps at SS; L16 and L17: none over, in the flow's check after the ECO and at sign-off |
 | Top clocks, port skew and clock slew | 47.6 ps; 60 ps at TT | fail: port skew 88.2 ps at SS, 60.1 ps at TT, 59.4 ps at FF; clock slew passes, 56.2 ps at TT | T17i: pass, 45.7 ps at FF, 44.9 ps at TT; T20: pass, 46.0 ps at FF, 45.3 ps at TT |
 | Flat timing across both levels | 0 | func slow setup -71.1 ps (106 endpoints), hold -43.9 ps slow and -78.4 ps fast; shift hold -50.0 ps slow and -77.1 ps fast; the top's own misses | T20 with L15: func slow setup -36.0 ps (62), hold passes slow and -27.6 ps fast; shift hold passes slow and -27.0 ps fast |
 | PLL pins in flat timing | every pin listed | 15 pins; lock +612.2 ps setup at func slow, hold a false path; the rest untimed with their reasons (doc/integration.rst) | T20: 15 pins; lock +623.8 ps |
