@@ -217,6 +217,13 @@ T22
 ---
 
 T22 is the top by ``make top-gds`` with L17's views, started from
-synthesis. At this record it was in placement (synthesis 180 s, grid
-311 s); its tree, route, ECO, ``5_4_drv``, finish and whole sign-off have
-not run, so T20 remains the last finished top.
+synthesis. Its placement (1,335 and 660 s) gives T20's and T21's figures
+again, and at this record it was building its tree:
+
+.. code-block:: text
+
+   report: 4_place setup WNS 0.9 ps TNS 0.0 ps, hold WNS 15.7 ps TNS 0.0 ps
+   report: 4_place utilization 71.0%, 83128 cells, SLVT 0.0%
+
+Its tree, route, ECO, ``5_4_drv``, finish and whole sign-off have not
+run, so T20 remains the last finished top.
